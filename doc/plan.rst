@@ -1,0 +1,655 @@
+Plan
+====
+
+Helmsley-P2P is the translating peer-to-peer engine behind one x16 root port of the server I/O die. It
+takes memory read and write TLPs from the root-port controller, maps each requester to one of 16 slots,
+translates the I/O virtual address through a four-way IOTLB, checks the result against the slot's allowed
+target ports and address windows, and sends the translated TLP to the I/O crossbar. Misses go to the
+die's shared page-table walker while later hits pass them. A reorder scoreboard keeps the posted writes of
+each requester in arrival order. The engine sustains one header and 512 data bits per core cycle on hits,
+which covers x16 Gen5. It is built in ASAP7 at 1.1 GHz, with about 85,000 placed cells and 26 SRAM
+macros. The die has eight of them, one per root port.
+
+What is seen at the ports and registers is specified in the interface specification.
+
+Level and names
+---------------
+
+The design is one flat level, ``helmsley_p2p``, with the top module of the same name. Modules carry the
+prefix ``p2p_``, one module per file. The sign-off configuration is ``signoff/helmsley_p2p.toml``, which
+includes the specification's limits in ``signoff/helmsley_p2p.limits.toml``. There is no hardened
+partition, because the estimated size fits one level on the sign-off machine, and because the hit path and
+the walk-response broadcast would otherwise cross a partition edge.
+
+The sizing parameter ``SB_ENTRIES`` is the number of scoreboard entries. It is planned at 128 and may be
+set from 32 to 160. It is set after the first synthesis to bring the placed cell count nearest to 85,000.
+The value in use, and the cell count it was chosen from, are recorded in runs/.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 12 48
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - core_clk
+     - port ``core_clk``, SoC clock generator
+     - 909.09 ps
+     - ingress FIFO read side, pipeline, IOTLB, scoreboard, payload buffer, egress, walker link, counters
+   * - cfg_clk
+     - core_clk divided by two in ``p2p_clkrst``
+     - 1818.18 ps
+     - AXI4-Lite slave, configuration registers
+   * - pcie_clk
+     - port ``pcie_clk``, root-port controller
+     - 1000 ps
+     - ingress port registers, ingress FIFO write side
+   * - scan_clk
+     - port ``scan_clk``
+     - 5000 ps
+     - every scan register in shift
+
+cfg_clk is the output of an integrated clock gate on the core tree. A divider register in core_clk toggles
+in every cycle and enables the gate in every second cycle, and cfg_clk is defined as a generated clock on
+the gate's output. Its rising edges coincide with every second rising edge of core_clk. The cfg registers
+are therefore a gated branch of the core tree, balanced with it, and the core to cfg paths are timed as
+ordinary single-cycle paths without a multicycle exception. A second register with the same next state
+drives ``cfg_phase``, so that the port does not load the gate enable. pcie_clk is asynchronous to both
+others.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1, a clock mux
+at the core root and another at the pcie root select scan_clk, and the test enable of the cfg gate holds it
+open, so every scan register shifts on scan_clk. Only scan_clk is defined in shift.
+
+Resets
+------
+
+Each domain has its own active-low reset input (``core_rst_n``, ``cfg_rst_n``, ``pcie_rst_n``). Clocks run
+during every reset. Each reset passes through a three-stage synchronizer in its own domain. The second
+stage resets the domain's handshake output registers (every ready and valid, and every valid that crosses
+into another unit's handshake), and the third stage resets the rest, one edge later. No transfer is then
+accepted by logic in reset, and no output changes except on a clock edge. In shift, ``test_mode`` holds
+the synchronized resets inactive.
+
+Only control state is reset, synchronously: valid bits, pointers, state machines, counters and credit
+counts. Every register then maps to an ASAP7 scan register, which has no asynchronous reset. Data rows
+(FIFO entries, scoreboard rows, walk-table data, configuration data rows) have no reset. The exceptions
+are the slot valid bits, allowed-port masks and window enables, which the cfg reset clears so that no
+unprogrammed window or port mask can grant access.
+
+The divider register toggles through every reset, so a core reset alone leaves cfg_clk running and a cfg
+reset still gets clock edges. It is cleared only in the cycle in which the core reset is released, which
+can stretch one low phase of cfg_clk by one core cycle and gives it a known state in four-state
+simulation.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Each reset must cover its own synchronizer, the synchronizer that carries it into another domain, and the
+clearing edge there. An asserted reset can arrive just after an edge and can resolve one edge late in a
+synchronizer, so each stage is counted with one cycle of margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - reset
+     - chain it must clear
+     - worst case
+     - minimum
+   * - core
+     - three core stages, two pcie stages and the FIFO write side's clearing edge (3 pcie cycles, 3.3 core
+       cycles)
+     - about 8 core cycles
+     - 16 core_clk cycles
+   * - cfg
+     - three cfg stages, the AXI4-Lite handshake registers and the invalidation request seen by the core
+     - about 5 cfg cycles
+     - 16 cfg_clk cycles
+   * - pcie
+     - three pcie stages, two core stages and the FIFO read side's clearing edge (3 core cycles, 2.7 pcie
+       cycles)
+     - about 8 pcie cycles
+     - 16 pcie_clk cycles
+
+The minimum of 16 cycles is about twice the worst case in each domain. The start-up sweep after a core
+reset (256 core cycles, which clears the IOTLB and fills the free lists) is not part of the reset length.
+At power-up all three resets are asserted together, and ``cfg_rst_n`` is released at least 16 cfg_clk
+cycles after ``core_rst_n``.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the whole core domain and the ingress FIFO, which is reset as one unit. The pcie side
+sees the core reset through a two-stage synchronizer, clears its write pointer and holds ``rp_ready`` low.
+The cfg domain keeps its clock and its registers, and holds the AXI4-Lite ready outputs low while the core
+is in reset or runs its start-up sweep. A pending invalidation command stays in the cfg domain and runs
+after the sweep. After the reset, the egress sends one abort beat, the walker link sends a flush and drops
+every response until the flush is answered, and the IOTLB is swept.
+
+A cfg reset clears the AXI4-Lite slave, the control registers, the slot valid bits, the allowed-port masks,
+the window enables, the interrupt registers and a pending invalidation request. The core keeps running.
+With no valid slot every new header faults as "no slot" until software programs the slots again. A command
+already running in the core completes, and its done status is lost with the reset.
+
+A pcie reset clears the ingress port registers and the FIFO. The core side sees it through a two-stage
+synchronizer and clears its read pointer. If S1 is inside a write at that moment, the slot that was
+allocated for the write's next beat is marked cut, and the write's unused credits are returned. The egress
+sends the beats that arrived and then an abort beat in place of the rest. The cfg domain is not affected.
+
+After any reset of the FIFO, the ingress discards beats until the next ``rp_sop``.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - S1
+     - Ingress FIFO read and beat registered. At a header, credits checked and a scoreboard entry allocated
+       from a free list, with the first payload slot of a write. For a write with more beats, the slot of
+       the next beat allocated when the current beat is written.
+   * - S2
+     - Payload beat written to the macros and its written bit set, with the next-beat link. Header
+       decoded, slot lookup, IOTLB set index presented to the eight IOTLB macros, scoreboard row
+       descriptor written (slot, type, first beat, beat count, dependency, state INFLIGHT).
+   * - S3
+     - IOTLB read, four tag compares and hit select in one cycle. Hit, way, translation and permissions
+       registered.
+   * - S4
+     - Translated page compared against the 16 windows, per-window results registered. Walk-table
+       compare on slot and page for a possible merge, registered.
+   * - S5
+     - Verdict (fault kind, target port). Scoreboard row written (translated header, port, state READY,
+       WAIT, REPLAY, DROP or UR). On a miss, merge into the matching walk or allocate one, and park the
+       header.
+   * - S6
+     - Release selection among releasable entries, round robin, index registered.
+   * - S7
+     - Scoreboard row read (header, port, first beat, beat count) and payload read address presented.
+   * - S8
+     - Payload data read, translated header rebuilt, beat into the egress queue.
+   * - S9
+     - Egress port register.
+
+Replays of parked misses re-enter at S2 with the walk table's translation and use no IOTLB lookup. A
+replay has priority over the FIFO, and S1 reads nothing in a cycle in which a replay enters S2. S1 also
+holds headers while an invalidation or the start-up sweep runs, and issues no header or replay in the
+cycle in which a walk answer is accepted, because the IOTLB fill uses the macros in the following cycle.
+Data beats of a write already accepted keep flowing into S2 in every cycle that no replay takes.
+
+Hit latency
+~~~~~~~~~~~
+
+Each stage is one register stage. On a hit without contention no stage waits. S2 to S5 never wait for a
+table (see Credits), S6 can select the entry in the cycle after its verdict is written at S5, and S7 to S9
+are fixed. The header read in cycle n is therefore in S9 in cycle n + 8 and on the ``xb_`` outputs from
+cycle n + 9, which is the nine-cycle bound. A write's beats follow one per cycle. Beat k is read from the
+FIFO in cycle n + k and written at S2 in cycle n + k + 1, and the egress reads it at S7 in cycle n + k + 6,
+five cycles after the write. When a beat arrives late, the egress waits at its written bit and sends it at
+most nine cycles after its own FIFO read. An RTL assertion checks the bound.
+
+The IOTLB stage holds the macro read, four 48-bit compares (slot and iova_page[51:8], qualified by the
+valid bit) and the four-way select within one core cycle. The macro's access time comes from its typical-only Liberty view,
+so the S3 slack is an estimate until the slow corner can be checked against a slow model.
+
+Credits
+~~~~~~~
+
+A header leaves the FIFO only when a scoreboard entry, a parking slot, a walk-table entry, and payload slots
+for all its beats are free beyond those reserved by the headers in S2 to S5. Each of those headers counts
+as a possible miss, so the reservation is one scoreboard entry, one parking slot and one walk-table entry a
+header, and the payload slots of a write still streaming count as used. A read, a completion and a dropped
+TLP need no payload slot. The parking slot and walk-table entry of a hit, a fault or a merged miss return
+at S5.
+
+No stage after S1 ever waits for a table, so a replay always finds S2 free, and only egress backpressure
+stalls S6 and later. This removes the deadlock in which a full table holds S2 to S5 and blocks the replay
+that would free it. Because the ingress is one in-order link, a full table holds the FIFO head and every
+requester behind it.
+
+Order and release
+~~~~~~~~~~~~~~~~~
+
+Each slot has a tail pointer to its latest posted write still in the scoreboard. At S2 a new header of a
+valid slot takes a dependency on that entry, and a posted write then becomes the tail. When an entry is
+released, every row that depends on it clears its dependency by a broadcast compare, and the tail is
+cleared if it pointed at it. An entry is releasable when its state is READY, DROP or UR and it has no
+dependency. A DROP entry goes to the egress too, which walks and frees its beats without driving
+``xb_valid``. An entry is freed when the egress has finished with it.
+
+Miss handling
+~~~~~~~~~~~~~
+
+The walk table has 64 entries in the states FREE, NEED_WALK, OUTSTANDING and DONE, each with a stale bit,
+the slot, the page, the first miss's requester ID, the answer, a replay list of parking slots and a drain
+counter. The walk identifier is the entry index. At S5 a miss merges into the entry with the same slot and
+page in NEED_WALK, OUTSTANDING or DONE, or else allocates a free one. The header is parked in a free
+parking slot with its scoreboard index and appended to the entry's list. If the entry is DONE, or is
+answered in that cycle, the scoreboard row is written as REPLAY at once.
+
+One NEED_WALK entry at a time, the lowest index, is offered on the walker link and becomes OUTSTANDING when
+accepted. An answer to a stale walk is dropped, and the entry returns to NEED_WALK with its list kept. Any
+other answer makes the entry DONE, is stored, is filled into the IOTLB if its status is ok, and is
+broadcast by identifier to every scoreboard row in WAIT, which moves to REPLAY. The drain counter is set
+to 5, so that misses already in S3 to S5, which looked up the IOTLB before the fill, still find the walk.
+Among DONE entries with a non-empty list, the lowest index replays its head header, one replay a cycle
+(parking read address in one cycle, data in the next). A DONE entry with an empty list and a drain
+counter of 0 is freed, so an identifier is reused only after its last header has replayed.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation command runs in core_clk in five steps:
+
+1. S1 stops issuing headers and replays, and S2 to S5 drain (4 cycles).
+2. Every matching walk in NEED_WALK or OUTSTANDING, or DONE with a non-empty list, is marked stale. A stale
+   DONE entry returns to NEED_WALK at once, and its scoreboard rows in REPLAY return to WAIT.
+3. The IOTLB is swept. Kind 1 writes 256 zero tag words (256 cycles). Kind 2 reads and conditionally
+   clears every set (2 cycles a set). Kind 3 treats one set (2 cycles).
+4. Lookups resume.
+5. Every scoreboard row in READY, DROP or UR at step 2 is marked, and the command completes when no marked
+   row is left. A mark clears when its row is freed after its last beat has left.
+
+The cfg side and the core exchange the command by a four-phase handshake. Both clocks are synchronous, so
+no synchronizer is needed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - module
+     - function
+   * - ``helmsley_p2p``
+     - top level, wiring
+   * - ``p2p_clkrst``
+     - clock muxes, divider, cfg clock gate, reset synchronizers
+   * - ``p2p_ingress``
+     - pcie_clk port registers, asynchronous FIFO of 8 beats (header, data, sop, eop) with Gray pointers
+   * - ``p2p_s1``
+     - FIFO read, credits, scoreboard index and payload slot allocation, replay priority
+   * - ``p2p_hdr``
+     - TLP decode, slot lookup, IOTLB set index
+   * - ``p2p_iotlb``
+     - four ways of 256 sets in eight macros, one-cycle lookup, fill from walk answers, fill counter,
+       start-up and invalidation sweeps
+   * - ``p2p_acl``
+     - 16 address windows, per-slot window enables and allowed ports, permission check, verdict, UR
+       completion header
+   * - ``p2p_miss``
+     - walk table of 64 entries with merge, miss parking in two macros, walker requests and answers,
+       flush after reset, replay, stale marking
+   * - ``p2p_sb``
+     - reorder scoreboard of ``SB_ENTRIES`` rows, walk-answer broadcast, requester order, release
+   * - ``p2p_payload``
+     - payload buffer of 16 macros, slot free list, next-beat links, written and cut bits
+   * - ``p2p_egress``
+     - beat sequencing, abort beats, egress queue, ``xb_`` port registers
+   * - ``p2p_csr``
+     - AXI4-Lite slave and configuration registers in cfg_clk
+   * - ``p2p_counters``
+     - 64-bit event counters and the first-fault log in core_clk
+   * - ``p2p_sram_iotlb``, ``p2p_sram_park``, ``p2p_sram_payload``
+     - wrappers around the kit macros
+   * - ``p2p_clock_gate``, ``p2p_clock_mux``, ``p2p_sync``, ``p2p_reset_sync``
+     - wrappers around clock gates, clock muxes and synchronizers
+
+``p2p_clock_mux`` is built from kit cells (an inverter and an AO22 cell), because ASAP7 has no two-input
+mux. ``p2p_clock_gate`` holds an ICG cell. The first stage of every synchronizer is named so that scan
+insertion can leave it out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 20 17 17
+
+   * - use
+     - count
+     - kit macro
+     - size (um)
+     - area (um2)
+   * - IOTLB tags, one per way
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2,809
+   * - IOTLB translations and permissions, one per way
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 2,809
+   * - miss parking, header bits 127:64 and 63:0
+     - 2
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 468
+   * - payload, two banks of eight 64-bit slices, 256 beats (16 KB)
+     - 16
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4,494
+   * - total
+     - 26
+     -
+     -
+     - 10,580
+
+The tag word holds a valid bit (63), the slot (62:59) and iova_page[51:8] (58:15). The data word holds
+pa_page (51:0), perm_read (52) and perm_write (53). In the payload buffer, bit 7 of a slot number selects
+the bank and bits 6:0 the row, and slice k holds data bits 64k+63 to 64k. Each macro is used through a
+``p2p_sram_*`` wrapper. The kit ships no usable simulation model for them, so the project has its own in
+rtl/macros/, with the LEF pin names, a registered read and old data on a read of the word being written.
+
+The Liberty views of these macros are typical only. Every figure below that depends on their timing or
+power is an estimate: the S3 and S8 slack, hold on macro paths at the slow and fast corners, and the
+macro share of power and IR drop. Their pins are on the left edge on M4. Each clock pin loads the tree like
+about 50 registers (25 fF).
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit
+     - registers at SB_ENTRIES = 128
+   * - scoreboard
+     - about 20,700
+   * - miss parking and walk table
+     - about 8,800
+   * - ingress
+     - about 6,500
+   * - configuration
+     - about 2,600
+   * - IOTLB, egress, counters and the rest
+     - about 2,900
+   * - total
+     - about 41,500
+
+The scoreboard row in this plan is 170 bits (state 3, slot 4, slot valid 1, type 1, walk identifier 6,
+dependency 8, first beat 8, beat count 7, port 3, header 128, invalidation mark 1), against 159 bits in the
+first estimate. The difference, about 1,400 registers at 128 entries, is within the accuracy of the
+estimate and is taken up by ``SB_ENTRIES``.
+
+ASAP7 has no register with an enable and no two-input mux cell, so a hold mux on every register would add
+a gate to each and take synthesis past the sign-off machine's limit of about 110,000 cells in one level.
+Data rows are therefore written through a clock gate per row and have no reset. The estimate is then about
+77,000 synthesized and 89,000 placed cells at 128 entries, about 19,000 um2 of cells. Since 89,000 is
+above the 85,000 planned, the first synthesis is expected to bring ``SB_ENTRIES`` below 128.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is an L. Its bounding box is W by H, and the notch, W/2 by H/2, is the top-right quarter, held by
+the root-port controller's hard macro. The first estimate gives the area:
+
+- cells 19,000 um2 plus macros 10,580 um2 is 29,580 um2
+- at 62% utilization the L is 29,580 / 0.62 = 47,700 um2, about 48,000 um2
+- the L is three quarters of the bounding box, so the box is 63,600 um2, near 253 x 253 um
+- the notch and each quarter are about 126.5 x 126.5 um (16,000 um2)
+
+This is an estimate. The outline, notch included, is fixed at RTL freeze from the measured cell area, and
+is not yet frozen.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 43 15 15
+
+   * - edge
+     - ports
+     - layers
+     - pins
+   * - notch, vertical inner edge
+     - ``rp_hdr``, ``rp_valid``, ``rp_sop``, ``rp_eop``, ``rp_ready``, ``pcie_clk``, ``pcie_rst_n``
+     - M4, M6
+     - 134
+   * - notch, horizontal inner edge
+     - ``rp_data``
+     - M5, M7
+     - 512
+   * - bottom, under the bottom-right quarter
+     - every ``xb_`` port
+     - M5, M7
+     - 648
+   * - left, upper part
+     - every ``ptw_`` port
+     - M4, M6
+     - 196
+   * - left, about H/4 from the bottom
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
+     - M4, M6
+     - 4
+   * - left, lower part
+     - every ``axi_`` port, ``cfg_phase``, ``cfg_irq``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - M4, M6
+     - 148
+
+The 1,642 pins fit their edges with room. The densest edge is the bottom, 648 pins on 126.5 um over two
+layers, about 0.39 um a pin on each layer. ``core_clk`` and ``scan_clk`` enter at about H/4, the point of
+the outer boundary nearest to the farthest sinks. From (0, H/4) the farthest points of the L (the
+bottom-right corner, the right end of the notch's horizontal edge and the top end of its vertical edge)
+are all about W + H/4 = 316 um away (Manhattan), against 380 um from the middle of the left edge.
+
+Quarters and macros
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - quarter
+     - contents
+   * - top left
+     - header unit, IOTLB macros with their compare and select, window check, walker-side logic near the
+       left edge
+   * - bottom right
+     - ingress FIFO at the inner corner, the 16 payload macros in columns, egress registers along the bottom
+       edge
+   * - bottom left
+     - scoreboard, miss parking macros near the left edge, configuration registers and counters
+
+The quarters give the intended position of the logic. Only the macros and pins are fixed, and the placer is
+free inside the L. Macro placement follows the data flow. The header arrives on the vertical inner edge,
+the data on the horizontal inner edge, and the FIFO between them at the inner corner feeds the IOTLB above
+it and the payload buffer beside it. Translated TLPs leave from the payload buffer straight down to the
+bottom edge.
+
+Every macro has its pin edge facing a logic channel. A macro sits flush with the core edge or at least
+14 um from it, and two macros either abut or are at least 14 um apart, so that no row is too short for
+taps. Pairs are formed by mirroring one macro (MY), so that their pin edges face one shared channel and
+their backs abut the next pair.
+
+- IOTLB: the four ways side by side, each way's tag macro over its data macro (84.0 um tall), flush with
+  the top edge, as two mirrored pairs (ways 0 and 1, ways 2 and 3), each pair around a channel that holds
+  its tag compares. With 14 um to the left edge and 14 um to the notch edge, the 126.5 um width leaves
+  126.5 - 28 - 4 x 16.72 = 31.6 um, or 15.8 um for each of the two channels. This is the tightest fit of
+  the floorplan.
+- Payload: eight columns, one per 64-bit slice, each bank 0 over bank 1 (67.2 um tall), as four mirrored
+  pairs with a 14 um channel each, the last column flush with the right edge. The width is
+  8 x 8.36 + 4 x 14 = 122.9 um of the 126.5 um quarter. Each column sits between its data pins above and
+  its egress pins below. The columns stand at least 20 um above the bottom edge for the egress registers
+  and queue, which leaves about 39 um below the notch edge for the FIFO.
+- Miss parking: the two macros stacked (56 um), flush with the left edge just below H/2, mirrored so that
+  their pins face the miss unit and the scoreboard. No left-edge pin is placed beside them.
+
+Keep-outs
+~~~~~~~~~
+
+- The notch has no rows, no cells, no power grid and no signal routing.
+- Every macro has a placement halo of 2 um, except where it abuts another macro.
+- Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+Standard-cell rails run on M1 and M2. A mesh on M5 and M6 covers the L, and a coarse mesh on M8 and M9 carries
+VDD and VSS to the block pins on M9. Each SRAM's M4 supply pins are joined to the M5 straps over it.
+Static IR drop is at most 3% per rail, with each SRAM taken at 3 mW (78 mW for the 26 macros). The block is
+one level, so the whole 3% belongs to it, counted from its M9 pins.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 20 16 16
+
+   * - clock
+     - period (ps)
+     - setup uncertainty (ps)
+     - insertion target (ps)
+     - planned (ps)
+     - skew (ps)
+   * - core_clk
+     - 909.09
+     - 27.3
+     - 380
+     - 360
+     - 60
+   * - cfg_clk
+     - 1818.18
+     - 54.5
+     - 450
+     - 360
+     - 60
+   * - pcie_clk
+     - 1000
+     - 30.0
+     - 380
+     - below 360
+     - 60
+   * - scan_clk
+     - 5000
+     - 150
+     - 380
+     - 360
+     - 60
+
+Hold uncertainty is 8 ps for every clock.
+
+The core tree is the largest and spans the whole L from a root mux beside the ``core_clk`` pin, with its
+trunk on M7. Its insertion budget is about 105 ps for the port buffer and root mux, 145 ps for the 316 um
+trunk and 110 ps for the last two levels, 360 ps in all, 20 ps under the 380 ps target.
+
+The cfg registers hang below the cfg clock gate as a gated branch of the same tree and are balanced with
+the core registers. Their insertion delay is the core tree's 360 ps, 90 ps under the 450 ps target.
+
+The pcie tree covers only the ingress registers and the FIFO write side near the notch, from a root mux
+beside the ``pcie_clk`` pin. scan_clk reaches that mux over a buffered route from the left edge. The pcie
+tree is built so that, in shift, scan_clk arrives at the pcie registers within the 60 ps skew of the core
+registers without large hold padding between the trees. In func its insertion delay is then below the
+core tree's.
+
+Every macro clock pin is a sink of the core register tree from the start, driven by a leaf buffer of its
+own beside the macro and balanced with the registers. The skew and slew measurements include the macro
+clock pins. Clock gates are ICG cells behind ``p2p_clock_gate``, with the test enable driven by
+``scan_en`` at the row gates and by ``test_mode`` at the cfg gate.
+
+Scan
+----
+
+Every functional register except the synchronizer first stages is replaced by a scan register after the
+floorplan and stitched by location into 16 chains after global placement. At about 41,500 registers a
+chain is about 2,600 registers long, which takes about 13 us to load at 200 MHz. A chain that passes from
+one functional clock (core, cfg or pcie) to another gets a lockup latch at the change, transparent while
+the launching clock is low. No chain ends on a synchronizer's first stage. The scan ports are on the lower
+part of the left edge.
+
+Verification
+------------
+
+The specification comes first, then the reference model (tb/p2p_ref_model.sv), then two Murphi models and
+the RTL. The self-checking testbench is written from the specification by someone other than the RTL's
+author and checks every transfer on ``xb_``, ``ptw_`` and ``axi_`` against the reference model.
+
+Models
+~~~~~~
+
+``make model`` runs both models outside CI.
+
+- model/walk_messages.m holds the walker and invalidation messages: walks, answers, flushes after core
+  resets, stale marking and replays, with a message that a state does not expect treated as an error.
+- model/pipeline.m holds the lookup, miss, replay and release pipeline cycle by cycle, with all its
+  tables and only the stalls and bypasses stated in this plan.
+
+Both check ownership, data, order and deadlock at the smallest sizes at which requests collide. What each
+model leaves out, and what it found, is recorded in runs/ with its run.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - run
+     - what it does
+     - covers
+   * - ``+test=workload``
+     - sustained hits with a beat offered in every pcie_clk cycle, prints ``FIGURE line_rate_pct`` and
+       gives the activity for power
+     - line rate
+   * - ``+test=core_rate``
+     - pcie_clk faster than core_clk and the FIFO never empty, prints ``FIGURE core_rate_pct``
+     - engine rate
+   * - ``+test=random +seed=1``
+     - random reads and writes of every length over all slots, with misses, faults and backpressure
+     - DR-02, DR-03
+   * - ``+test=multibeat``
+     - multi-beat writes of every length interleaved across requesters with misses and gaps in ``rp_valid``
+     - DR-02, R2-1
+   * - ``+test=tables_full``
+     - each table filled in turn with walk answers held back and then released, with a watchdog
+     - DR-01
+   * - ``+test=walk_race``
+     - one page streamed with walk answers placed in every cycle relative to the misses
+     - DR-03
+   * - ``+test=invalidate``
+     - each kind of invalidation during walks, answers and replays, and during a core reset
+     - DR-04, R2-4
+   * - ``+test=faults``
+     - every fault kind and their precedence, completions, drops, fault log and interrupt
+     - R2-5
+   * - ``+test=registers``
+     - register map, reset values, access types and error responses
+     - R2-5
+   * - ``+test=resets``
+     - each reset alone in mid-traffic with an access in the first cycle after it ends, two core resets
+       close together, walker answers held across a core reset, pcie reset in a streaming write
+     - DR-05, DR-06, DR-07, R2-2, R2-3, R2-4
+   * - ``+test=reset_random +seed=3``
+     - resets at their minimum length, alone and together, from a random state and in each cycle of a
+       transfer between clocks
+     - DR-06, DR-07, R2-3
+   * - ``+test=latency``
+     - single hits on an idle engine, prints ``FIGURE hit_latency_cycles``
+     - hit latency
+
+``line_rate_pct`` counts egress beats per 100 pcie_clk cycles with ``rp_valid`` and ``xb_ready`` always
+high, all hits, after warm-up. ``core_rate_pct`` counts egress beats per 100 core_clk cycles. Both must
+reach 99. ``hit_latency_cycles`` is measured port to port and includes the ingress registers and
+synchronizers; the nine-cycle bound from the FIFO read is held by an assertion in the RTL.
+
+Other checks are a four-state simulation in which no control output is unknown after reset, a scan shift
+simulation through every chain, and the RTL assertion of the hit latency. The status of each run is kept in
+the design review and in runs/.

@@ -1,0 +1,40 @@
+include = "signoff/helmsley_p2p.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/helmsley_p2p/synth/synth.v"
+def = "build/helmsley_p2p/final/final.def"
+gds = "build/helmsley_p2p/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macro models with the LEF pin names; the kit ships none that fit
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "pcie_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each through a synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan registers are swapped in after the floorplan and stitched after global placement"
