@@ -1,0 +1,13 @@
+ifndef TOOLS_FLOW_MK
+TOOLS_FLOW_MK := 1
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+
+# synthesis: output folder, constraints, then the RTL files
+SYNTH_RUN ?= $(SYNTH_TOOL) tools/synth.tcl
+
+# one layout stage, a script of OpenROAD commands
+PNR_RUN ?= $(PNR_TOOL) -exit
+
+endif
