@@ -160,7 +160,8 @@ external delay and the setup uncertainty (3% of the period).
 The reset inputs are asynchronous. Their delay from the pin to the first synchronizer stage is bounded by
 one ``core_clk`` period (909 ps). The specification sets no budget for ``cfg_phase`` and ``cfg_irq``, so
 they take the budget of the walker link and of AXI4-Lite. The scan ports are timed in shift against
-``scan_clk`` only.
+``scan_clk`` with 1000 ps outside, and in func they keep a nominal 100 ps of ``core_clk`` so that every
+port has a budget.
 
 Hand-off
 --------

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+set_dont_use $dont_use_cells
+
+if {[info exists input_db]} {
+    read_db $build/$input_db.odb
+} else {
+    read_verilog $::env(FLOW_NETLIST)
+    link_design helmsley_p2p
+}
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}

@@ -1,0 +1,4 @@
+source flow/settings.tcl
+
+# signals allowed up to M9, where only the supplies may run
+set signal_layers M2-M9
