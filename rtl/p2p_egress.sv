@@ -1,0 +1,345 @@
+module p2p_egress
+  import p2p_pkg::*;
+#(
+  parameter int SB_IDX_W = 7
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                rst_hs,
+  input  logic                scan_en,
+
+  input  logic                rel_valid,
+  input  logic [SB_IDX_W-1:0] rel_idx,
+  input  logic [HDR_W-1:0]    rel_hdr,
+  input  logic [PORT_W-1:0]   rel_port,
+  input  logic [BEAT_W-1:0]   rel_first_beat,
+  input  logic [6:0]          rel_beats,
+  input  logic                rel_drop,
+  output logic                release_ready,
+
+  output logic [BEAT_W-1:0]   look_slot,
+  input  logic                look_written,
+  input  logic                look_cut,
+  input  logic [BEAT_W-1:0]   look_next,
+  output logic                rd_valid,
+  output logic [BEAT_W-1:0]   rd_slot,
+  input  logic [DATA_W-1:0]   rd_data,
+  output logic                beat_free_valid,
+  output logic [BEAT_W-1:0]   beat_free_slot,
+
+  output logic                sb_free_a_valid,
+  output logic [SB_IDX_W-1:0] sb_free_a_idx,
+  output logic                sb_free_b_valid,
+  output logic [SB_IDX_W-1:0] sb_free_b_idx,
+
+  output logic                xb_valid,
+  output logic                xb_sop,
+  output logic                xb_eop,
+  output logic                xb_abort,
+  output logic [HDR_W-1:0]    xb_hdr,
+  output logic [DATA_W-1:0]   xb_data,
+  output logic [PORT_W-1:0]   xb_port,
+  input  logic                xb_ready,
+
+  output logic [SB_IDX_W-1:0] xb_entry,
+  output logic                idle,
+  output logic                ev_egress_tlp
+);
+
+  localparam int DEPTH = 3;
+  localparam int DESC_W = SB_IDX_W + HDR_W + PORT_W + 1;
+  localparam int SPAN_W = BEAT_W + 7;
+
+  // released entries waiting for the sequencer
+  logic [DESC_W-1:0]   queue [DEPTH];
+  logic [SPAN_W-1:0]   span [DEPTH];
+  logic [DEPTH-1:0]    queue_gclk;
+  logic [1:0]          wr_ptr;
+  logic [1:0]          rd_ptr;
+  logic [1:0]          count;
+  logic [DESC_W-1:0]   head;
+  logic [SB_IDX_W-1:0] head_idx;
+  logic [HDR_W-1:0]    head_hdr;
+  logic [PORT_W-1:0]   head_port;
+  logic                head_drop;
+  logic                head_valid;
+
+  // beat sequencer
+  logic                started;
+  logic [BEAT_W-1:0]   cur_slot;
+  logic [6:0]          left_now;
+  logic [1:0]          rd_ptr_next;
+  logic [1:0]          count_left;
+  logic [SPAN_W-1:0]   next_span;
+  logic [BEAT_W-1:0]   next_first;
+  logic [6:0]          next_beats;
+  logic                abort_pending;
+  logic                x_free;
+  logic                m_room;
+  logic                issue;
+  logic                issue_read;
+  logic                issue_zero;
+  logic                issue_abort;
+  logic                issue_sop;
+  logic                issue_eop;
+  logic                issue_last;
+  logic                slot_free;
+  logic                advance;
+  logic                done;
+  logic                drop_done;
+
+  // macro output stage
+  logic                m_valid;
+  logic                m_gclk;
+  logic [HDR_W-1:0]    m_hdr;
+  logic [PORT_W-1:0]   m_port;
+  logic                m_sop;
+  logic                m_eop;
+  logic                m_abort;
+  logic                m_zero;
+  logic                m_last;
+  logic [SB_IDX_W-1:0] m_idx;
+
+  // port register
+  logic                x_load;
+  logic                x_gclk;
+  logic                x_last;
+
+  logic [DEPTH-1:0]    queue_write;
+
+  // queue
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      queue_write[k] = rel_valid && (wr_ptr == 2'(k));
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_queue
+    p2p_clock_gate u_queue_gate (
+      .clk  (clk),
+      .en   (queue_write[k]),
+      .te   (scan_en),
+      .gclk (queue_gclk[k])
+    );
+
+    logic [DESC_W-1:0] entry_row;
+    logic [SPAN_W-1:0] span_row;
+
+    always_ff @(posedge queue_gclk[k]) begin
+      entry_row <= {rel_idx, rel_hdr, rel_port, rel_drop};
+      span_row <= {rel_first_beat, rel_beats};
+    end
+
+    assign queue[k] = entry_row;
+    assign span[k] = span_row;
+  end
+
+  // three entries, so a pointer of 3 never occurs
+  always_comb begin
+    case (rd_ptr)
+      2'd1: head = queue[1];
+      2'd2: head = queue[2];
+      default: head = queue[0];
+    endcase
+  end
+  assign {head_idx, head_hdr, head_port, head_drop} = head;
+  assign head_valid = (count != 2'd0);
+
+  // a release is granted only with room for it and the one in flight
+  assign release_ready = ({1'b0, count} + {2'b00, rel_valid}) < 3'(DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= '0;
+      rd_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (rel_valid) begin
+        wr_ptr <= (wr_ptr == 2'(DEPTH - 1)) ? 2'd0 : wr_ptr + 2'd1;
+      end
+      if (done) begin
+        rd_ptr <= (rd_ptr == 2'(DEPTH - 1)) ? 2'd0 : rd_ptr + 2'd1;
+      end
+      count <= count + 2'(rel_valid) - 2'(done);
+    end
+  end
+
+  // sequencer, the slot and count of the beat in hand are kept in registers
+  assign look_slot = cur_slot;
+  assign x_free = !xb_valid || xb_ready;
+  assign m_room = !m_valid || x_free;
+
+  always_comb begin
+    issue_read = 1'b0;
+    issue_zero = 1'b0;
+    issue_abort = 1'b0;
+    issue_sop = 1'b0;
+    issue_eop = 1'b1;
+    issue_last = 1'b0;
+    slot_free = 1'b0;
+    advance = 1'b0;
+    done = 1'b0;
+    drop_done = 1'b0;
+    if (abort_pending) begin
+      issue_abort = m_room;
+    end else if (head_valid && head_drop) begin
+      if (left_now == 7'd0) begin
+        done = 1'b1;
+      end else if (look_cut) begin
+        slot_free = 1'b1;
+        done = 1'b1;
+      end else if (look_written) begin
+        slot_free = 1'b1;
+        done = (left_now == 7'd1);
+        advance = (left_now != 7'd1);
+      end
+      drop_done = done;
+    end else if (head_valid && (left_now == 7'd0)) begin
+      issue_zero = m_room;
+      issue_sop = 1'b1;
+      issue_last = 1'b1;
+      done = m_room;
+    end else if (head_valid && look_cut) begin
+      issue_abort = m_room;
+      issue_last = 1'b1;
+      slot_free = m_room;
+      done = m_room;
+    end else if (head_valid && look_written) begin
+      issue_read = m_room;
+      issue_sop = !started;
+      issue_eop = (left_now == 7'd1);
+      issue_last = (left_now == 7'd1);
+      slot_free = m_room;
+      done = m_room && (left_now == 7'd1);
+      advance = m_room && (left_now != 7'd1);
+    end
+  end
+
+  assign issue = issue_read || issue_zero || issue_abort;
+  assign rd_valid = issue_read;
+  assign rd_slot = look_slot;
+
+  assign rd_ptr_next = (rd_ptr == 2'(DEPTH - 1)) ? 2'd0 : rd_ptr + 2'd1;
+  assign count_left = count - 2'(done);
+  always_comb begin
+    case (done ? rd_ptr_next : rd_ptr)
+      2'd1: next_span = span[1];
+      2'd2: next_span = span[2];
+      default: next_span = span[0];
+    endcase
+  end
+  assign next_first = (count_left != 2'd0) ? next_span[7 +: BEAT_W] : rel_first_beat;
+  assign next_beats = (count_left != 2'd0) ? next_span[6:0] : rel_beats;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= 1'b0;
+      cur_slot <= '0;
+      left_now <= '0;
+      abort_pending <= 1'b1;
+    end else begin
+      if (advance) begin
+        started <= 1'b1;
+        cur_slot <= look_next;
+        left_now <= left_now - 7'd1;
+      end else if (done || !head_valid) begin
+        started <= 1'b0;
+        cur_slot <= next_first;
+        left_now <= next_beats;
+      end
+      if (abort_pending && m_room) begin
+        abort_pending <= 1'b0;
+      end
+    end
+  end
+
+  // slot and entry frees, registered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_free_valid <= 1'b0;
+      sb_free_b_valid <= 1'b0;
+    end else begin
+      beat_free_valid <= slot_free;
+      sb_free_b_valid <= drop_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_free_slot <= look_slot;
+    sb_free_b_idx <= head_idx;
+  end
+
+  // macro output stage, the macros hold their word while it waits
+  p2p_clock_gate u_m_gate (
+    .clk  (clk),
+    .en   (issue),
+    .te   (scan_en),
+    .gclk (m_gclk)
+  );
+
+  always_ff @(posedge m_gclk) begin
+    m_hdr <= issue_abort ? '0 : head_hdr;
+    m_port <= abort_pending ? '0 : head_port;
+    m_sop <= issue_sop;
+    m_eop <= issue_eop;
+    m_abort <= issue_abort;
+    m_zero <= !issue_read;
+    m_last <= issue_last;
+    m_idx <= head_idx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= issue || (m_valid && !x_free);
+    end
+  end
+
+  // port register
+  assign x_load = m_valid && x_free;
+
+  p2p_clock_gate u_x_gate (
+    .clk  (clk),
+    .en   (x_load),
+    .te   (scan_en),
+    .gclk (x_gclk)
+  );
+
+  always_ff @(posedge x_gclk) begin
+    xb_hdr <= m_hdr;
+    xb_port <= m_port;
+    xb_sop <= m_sop;
+    xb_eop <= m_eop;
+    xb_abort <= m_abort;
+    xb_data <= {DATA_W{!m_zero}} & rd_data;
+    x_last <= m_last;
+    xb_entry <= m_idx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_hs) begin
+      xb_valid <= 1'b0;
+    end else begin
+      xb_valid <= x_load || (xb_valid && !xb_ready);
+    end
+  end
+
+  // an entry is freed once its last beat has been taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sb_free_a_valid <= 1'b0;
+      ev_egress_tlp <= 1'b0;
+    end else begin
+      sb_free_a_valid <= xb_valid && xb_ready && x_last;
+      ev_egress_tlp <= xb_valid && xb_ready && xb_eop && !xb_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sb_free_a_idx <= xb_entry;
+  end
+
+  assign idle = !head_valid && !m_valid && !xb_valid && !abort_pending;
+
+endmodule

@@ -1,0 +1,672 @@
+module p2p_miss
+  import p2p_pkg::*;
+#(
+  parameter int SB_IDX_W = 7
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                rst_hs,
+  input  logic                scan_en,
+
+  input  logic [SLOT_W-1:0]   s4_slot,
+  input  logic [PAGE_W-1:0]   s4_iova_page,
+
+  input  logic                s5_valid,
+  input  logic                s5_replay,
+  input  logic                s5_miss,
+  input  logic [SB_IDX_W-1:0] s5_sb_idx,
+  input  logic [SLOT_W-1:0]   s5_slot,
+  input  logic [PAGE_W-1:0]   s5_iova_page,
+  input  logic [RID_W-1:0]    s5_rid,
+  input  logic [HDR_W-1:0]    s5_park_hdr,
+  output logic [WALK_W-1:0]   s5_walk_id,
+  output logic                s5_walk_done,
+
+  output logic                park_return_header,
+  output logic                park_return_replay,
+  output logic                walk_return_header,
+  output logic                walk_return_free,
+
+  output logic                ptw_req_valid,
+  output logic [PTW_W-1:0]    ptw_req,
+  input  logic                ptw_req_ready,
+  input  logic                ptw_rsp_valid,
+  input  logic [PTW_W-1:0]    ptw_rsp,
+  output logic                ptw_rsp_ready,
+  input  logic                iotlb_busy,
+
+  output logic                answer_pending,
+  output logic                fill_valid,
+  output logic [SLOT_W-1:0]   fill_slot,
+  output logic [PAGE_W-1:0]   fill_page,
+  output logic [PAGE_W-1:0]   fill_pa_page,
+  output logic [1:0]          fill_perm,
+
+  output logic                bcast_valid,
+  output logic                bcast_revert,
+  output logic [WALK_W-1:0]   bcast_id,
+
+  input  logic                replay_hold,
+  output logic                rpl_valid,
+  output logic [HDR_W-1:0]    rpl_hdr,
+  output logic [SB_IDX_W-1:0] rpl_sb_idx,
+  output logic [PAGE_W-1:0]   rpl_pa_page,
+  output logic [1:0]          rpl_perm,
+  output logic                rpl_walk_fault,
+
+  input  logic                answer_hold,
+  input  logic                inv_compare,
+  input  logic                inv_mark,
+  input  logic [1:0]          inv_kind,
+  input  logic [SLOT_W-1:0]   inv_slot,
+  input  logic [PAGE_W-1:0]   inv_page,
+  output logic                revert_busy,
+
+  output logic                walker_flushed,
+  output logic                ev_walk,
+  output logic                ev_replay
+);
+
+  localparam int N = NWALK;
+  localparam int KEY_W = SLOT_W + PAGE_W;
+  localparam int ANSWER_W = 1 + 2 + PAGE_W;
+  localparam int PICK_W = ANSWER_W + 2 * PARK_W;
+
+  typedef enum logic [1:0] {
+    W_FREE,
+    W_NEED,
+    W_OUT,
+    W_DONE
+  } walk_state_t;
+
+  // walk table
+  walk_state_t         state [N];
+  logic [N-1:0]        stale;
+  logic [N-1:0]        nonempty;
+  logic [2:0]          drain [N];
+  logic [N-1:0]        revert_pending;
+  logic [KEY_W-1:0]    key [N];
+  logic [RID_W-1:0]    rid [N];
+  logic [ANSWER_W-1:0] answer [N];
+  logic [PARK_W-1:0]   head [N];
+  logic [PARK_W-1:0]   tail [N];
+  logic [N-1:0]        key_gclk;
+  logic [N-1:0]        answer_gclk;
+  logic [N-1:0]        head_gclk;
+  logic [N-1:0]        tail_gclk;
+
+  logic [N-1:0]        free_vec;
+  logic [N-1:0]        need_vec;
+  logic [N-1:0]        out_vec;
+  logic [N-1:0]        done_vec;
+  logic [N-1:0]        drained;
+
+  // parking slots
+  logic [NPARK-1:0]    park_free;
+  logic [PARK_W-1:0]   park_next [NPARK];
+  logic [SB_IDX_W-1:0] park_sb [NPARK];
+  logic [NPARK-1:0]    next_gclk;
+  logic [NPARK-1:0]    sb_gclk;
+
+  // merge compare
+  logic [SLOT_W-1:0]   cam_slot;
+  logic [PAGE_W-1:0]   cam_page;
+  logic [N-1:0]        slot_equal;
+  logic [N-1:0]        page_equal;
+  logic [N-1:0]        cam_hit;
+  logic [N-1:0]        cam_q;
+  logic                s4_same_page;
+
+  // s5
+  logic                merge;
+  logic                alloc;
+  logic [N-1:0]        alloc_onehot;
+  logic [N-1:0]        target;
+  logic                target_nonempty;
+  logic [PARK_W-1:0]   target_tail;
+  logic [NPARK-1:0]    park_onehot;
+  logic [PARK_W-1:0]   park_slot;
+  logic                link;
+  logic [NPARK-1:0]    link_row;
+  logic [N-1:0]        s5_block;
+
+  // replay
+  logic [N-1:0]        pick_q;
+  logic                pop;
+  logic [PICK_W-1:0]   pick_word;
+  logic [PARK_W-1:0]   pop_head;
+  logic [PARK_W-1:0]   pop_tail;
+  logic                pop_last;
+  logic [PARK_W-1:0]   pop_next;
+  logic                target_pop_last;
+  logic [N-1:0]        head_from_park;
+  logic [N-1:0]        head_from_pop;
+  logic [HDR_W/2-1:0]  park_high;
+  logic [HDR_W/2-1:0]  park_low;
+
+  // free
+  logic [N-1:0]        freeable;
+  logic [N-1:0]        free_onehot;
+
+  // walker link
+  logic                flush_pending;
+  logic                flush_accepted;
+  logic                dropping;
+  logic                req_is_flush;
+  logic                req_load_walk;
+  logic                req_load_flush;
+  logic                req_gclk;
+  logic [PTW_W-1:0]    req_word;
+  logic [N-1:0]        need_onehot;
+  logic [N-1:0]        read_onehot;
+  logic [KEY_W-1:0]    read_key;
+  logic [RID_W-1:0]    read_rid;
+
+  logic                rsp_q_valid;
+  logic                rsp_q_after_flush;
+  logic [PTW_W-1:0]    rsp_q;
+  logic [N-1:0]        rsp_onehot;
+  logic                rsp_is_walk;
+  logic                rsp_is_flush;
+  logic                rsp_ok;
+  logic [WALK_W-1:0]   rsp_id;
+  logic                answer_valid;
+  logic                answer_done;
+  logic                answer_stale;
+  logic [N-1:0]        answer_row;
+
+  logic [N-1:0]        inv_hit;
+  logic [N-1:0]        inv_match;
+  logic [N-1:0]        revert_onehot;
+  logic                revert_now;
+
+  function automatic logic [N-1:0] first_one(input logic [N-1:0] request_bits);
+    logic [N-1:0] below;
+    below = request_bits << 1;
+    for (int d = 1; d < N; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return request_bits & ~below;
+  endfunction
+
+  function automatic logic [WALK_W-1:0] encode(input logic [N-1:0] onehot);
+    logic [WALK_W-1:0] index;
+    logic [N-1:0]      mask;
+    for (int b = 0; b < WALK_W; b++) begin
+      for (int i = 0; i < N; i++) begin
+        mask[i] = ((i >> b) & 1) == 1;
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [WALK_W-1:0] index);
+    logic [N-1:0] onehot;
+    for (int i = 0; i < N; i++) begin
+      onehot[i] = (index == WALK_W'(i));
+    end
+    return onehot;
+  endfunction
+
+  // state vectors
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      free_vec[i] = (state[i] == W_FREE);
+      need_vec[i] = (state[i] == W_NEED);
+      out_vec[i] = (state[i] == W_OUT);
+      done_vec[i] = (state[i] == W_DONE);
+      drained[i] = (drain[i] == 3'd0);
+    end
+  end
+
+  // merge compare at s4, lent to the invalidation a cycle before its mark
+  assign cam_slot = inv_compare ? inv_slot : s4_slot;
+  assign cam_page = inv_compare ? inv_page : s4_iova_page;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      slot_equal[i] = (key[i][KEY_W-1 -: SLOT_W] == cam_slot);
+      page_equal[i] = (key[i][PAGE_W-1:0] == cam_page);
+      cam_hit[i] = !free_vec[i] && !(done_vec[i] && stale[i]) && slot_equal[i] && page_equal[i];
+    end
+  end
+
+  // an entry allocated at s5 is not yet in the table for the header behind it
+  assign s4_same_page = (s4_slot == s5_slot) && (s4_iova_page == s5_iova_page);
+
+  always_ff @(posedge clk) begin
+    if (inv_compare) begin
+      cam_q <= inv_hit;
+    end else begin
+      cam_q <= cam_hit | (alloc_onehot & {N{alloc && s4_same_page}});
+    end
+  end
+
+  // s5 merge or allocate
+  assign merge = (cam_q != '0);
+  assign alloc = s5_miss && !merge;
+  assign alloc_onehot = first_one(free_vec);
+  assign target = merge ? cam_q : alloc_onehot;
+  assign s5_walk_id = encode(target);
+  assign s5_walk_done = merge && ((cam_q & done_vec) != '0);
+  assign target_nonempty = merge && ((cam_q & nonempty) != '0);
+  assign park_onehot = first_one(park_free);
+  assign park_slot = encode(park_onehot);
+  assign s5_block = {N{s5_miss}} & cam_q;
+
+  always_comb begin
+    target_tail = '0;
+    for (int i = 0; i < N; i++) begin
+      target_tail = target_tail | ({PARK_W{target[i]}} & tail[i]);
+    end
+  end
+
+  assign park_return_header = s5_valid && !s5_replay && !s5_miss;
+  assign walk_return_header = s5_valid && !s5_replay && !alloc;
+
+  // replay pick, registered a cycle ahead and checked again when used
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_q <= '0;
+    end else begin
+      pick_q <= first_one(done_vec & nonempty);
+    end
+  end
+
+  assign pop = ((pick_q & done_vec & nonempty) != '0) && !replay_hold;
+
+  always_comb begin
+    logic [PICK_W-1:0] pick_tree [2*N];
+    for (int i = 0; i < N; i++) begin
+      pick_tree[N+i] = {PICK_W{pick_q[i]}} & {answer[i], head[i], tail[i]};
+    end
+    for (int k = N - 1; k >= 1; k--) begin
+      pick_tree[k] = pick_tree[2*k] | pick_tree[2*k+1];
+    end
+    pick_word = pick_tree[1];
+  end
+
+  assign pop_head = pick_word[PARK_W +: PARK_W];
+  assign pop_tail = pick_word[PARK_W-1:0];
+  assign pop_last = (pop_head == pop_tail);
+  assign pop_next = park_next[pop_head];
+  assign target_pop_last = pop && pop_last && ((pick_q & target) != '0);
+  assign link = s5_miss && target_nonempty && !target_pop_last;
+  assign park_return_replay = pop;
+  assign ev_replay = pop;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      head_from_park[i] = s5_miss && target[i] && (!nonempty[i] || (pop && pick_q[i] && pop_last));
+      head_from_pop[i] = pop && pick_q[i] && !pop_last;
+    end
+    for (int p = 0; p < NPARK; p++) begin
+      link_row[p] = link && (target_tail == PARK_W'(p));
+    end
+  end
+
+  // replay to s2, the header follows from the macros a cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rpl_valid <= 1'b0;
+    end else begin
+      rpl_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rpl_sb_idx <= park_sb[pop_head];
+    rpl_walk_fault <= pick_word[PICK_W-1];
+    rpl_perm <= pick_word[PICK_W-2 -: 2];
+    rpl_pa_page <= pick_word[2*PARK_W +: PAGE_W];
+  end
+
+  assign rpl_hdr = {park_high, park_low};
+
+  // parking macros
+  p2p_sram_park u_park_high (
+    .clk   (clk),
+    .wen   (s5_miss),
+    .waddr (park_slot),
+    .wdata (s5_park_hdr[HDR_W-1:HDR_W/2]),
+    .ren   (pop),
+    .raddr (pop_head),
+    .rdata (park_high)
+  );
+
+  p2p_sram_park u_park_low (
+    .clk   (clk),
+    .wen   (s5_miss),
+    .waddr (park_slot),
+    .wdata (s5_park_hdr[HDR_W/2-1:0]),
+    .ren   (pop),
+    .raddr (pop_head),
+    .rdata (park_low)
+  );
+
+  // parking slot rows
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_free <= '1;
+    end else begin
+      park_free <= (park_free & ~({NPARK{s5_miss}} & park_onehot)) | ({NPARK{pop}} & decode(pop_head));
+    end
+  end
+
+  for (genvar p = 0; p < NPARK; p++) begin : g_park
+    p2p_clock_gate u_next_gate (
+      .clk  (clk),
+      .en   (link_row[p]),
+      .te   (scan_en),
+      .gclk (next_gclk[p])
+    );
+
+    p2p_clock_gate u_sb_gate (
+      .clk  (clk),
+      .en   (s5_miss && park_onehot[p]),
+      .te   (scan_en),
+      .gclk (sb_gclk[p])
+    );
+
+    logic [PARK_W-1:0]   next_row;
+    logic [SB_IDX_W-1:0] sb_row;
+
+    always_ff @(posedge next_gclk[p]) begin
+      next_row <= park_slot;
+    end
+
+    always_ff @(posedge sb_gclk[p]) begin
+      sb_row <= s5_sb_idx;
+    end
+
+    assign park_next[p] = next_row;
+    assign park_sb[p] = sb_row;
+  end
+
+  // walker request, one walk at a time from the lowest waiting entry
+  assign need_onehot = first_one(need_vec);
+  // the valid register leaves reset a cycle before the rest, so nothing loads while rst holds
+  assign req_load_flush = !rst && !ptw_req_valid && flush_pending;
+  assign req_load_walk = !rst && !ptw_req_valid && !flush_pending && !dropping && !rsp_q_valid && (need_vec != '0);
+
+  // one read port on the keys, shared by fills and requests
+  assign rsp_id = rsp_q[PTW_ID_HI:PTW_ID_LO];
+  assign rsp_onehot = decode(rsp_id);
+  assign read_onehot = rsp_q_valid ? rsp_onehot : need_onehot;
+
+  always_comb begin
+    logic [KEY_W-1:0] key_tree [2*N];
+    logic [RID_W-1:0] rid_tree [2*N];
+    for (int i = 0; i < N; i++) begin
+      key_tree[N+i] = {KEY_W{read_onehot[i]}} & key[i];
+      rid_tree[N+i] = {RID_W{need_onehot[i]}} & rid[i];
+    end
+    for (int k = N - 1; k >= 1; k--) begin
+      key_tree[k] = key_tree[2*k] | key_tree[2*k+1];
+      rid_tree[k] = rid_tree[2*k] | rid_tree[2*k+1];
+    end
+    read_key = key_tree[1];
+    read_rid = rid_tree[1];
+  end
+
+  always_comb begin
+    req_word = '0;
+    if (req_load_flush) begin
+      req_word[PTW_KIND_HI:PTW_KIND_LO] = PTW_KIND_FLUSH;
+    end else begin
+      req_word[PTW_KIND_HI:PTW_KIND_LO] = PTW_KIND_WALK;
+      req_word[PTW_ID_HI:PTW_ID_LO] = encode(need_onehot);
+      req_word[PTW_REQ_SLOT_HI:PTW_REQ_SLOT_LO] = read_key[KEY_W-1 -: SLOT_W];
+      req_word[PTW_REQ_RID_HI:PTW_REQ_RID_LO] = read_rid;
+      req_word[PTW_PAGE_HI:PTW_PAGE_LO] = read_key[PAGE_W-1:0];
+    end
+  end
+
+  p2p_clock_gate u_req_gate (
+    .clk  (clk),
+    .en   (req_load_walk || req_load_flush),
+    .te   (scan_en),
+    .gclk (req_gclk)
+  );
+
+  always_ff @(posedge req_gclk) begin
+    ptw_req <= req_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_hs) begin
+      ptw_req_valid <= 1'b0;
+    end else begin
+      ptw_req_valid <= req_load_walk || req_load_flush || (ptw_req_valid && !ptw_req_ready);
+    end
+  end
+
+  // after a core reset, a flush goes first and every answer is dropped until it is answered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_pending <= 1'b1;
+      flush_accepted <= 1'b0;
+      req_is_flush <= 1'b0;
+      ev_walk <= 1'b0;
+    end else begin
+      if (req_load_flush) begin
+        flush_pending <= 1'b0;
+      end
+      if (req_load_walk || req_load_flush) begin
+        req_is_flush <= req_load_flush;
+      end
+      if (ptw_req_valid && ptw_req_ready && req_is_flush) begin
+        flush_accepted <= 1'b1;
+      end
+      ev_walk <= ptw_req_valid && ptw_req_ready && !req_is_flush;
+    end
+  end
+
+  // walker response, registered before use
+  always_ff @(posedge clk) begin
+    if (rst_hs) begin
+      ptw_rsp_ready <= 1'b0;
+    end else begin
+      ptw_rsp_ready <= !answer_hold && !iotlb_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_q_valid <= 1'b0;
+    end else begin
+      rsp_q_valid <= ptw_rsp_valid && ptw_rsp_ready;
+    end
+  end
+
+  // an answer taken in the cycle the flush is accepted still predates it
+  always_ff @(posedge clk) begin
+    rsp_q <= ptw_rsp;
+    rsp_q_after_flush <= flush_accepted;
+  end
+
+  assign rsp_is_walk = (rsp_q[PTW_KIND_HI:PTW_KIND_LO] == PTW_KIND_WALK);
+  assign rsp_is_flush = (rsp_q[PTW_KIND_HI:PTW_KIND_LO] == PTW_KIND_FLUSH);
+  assign rsp_ok = (rsp_q[PTW_RSP_STATUS_HI:PTW_RSP_STATUS_LO] == PTW_STATUS_OK);
+  assign answer_valid = rsp_q_valid && !dropping && rsp_is_walk && ((rsp_onehot & out_vec) != '0);
+  assign answer_stale = answer_valid && ((rsp_onehot & stale) != '0);
+  assign answer_done = answer_valid && !answer_stale;
+  assign answer_row = {N{answer_done}} & rsp_onehot;
+  assign answer_pending = rsp_q_valid;
+  assign walker_flushed = !dropping;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropping <= 1'b1;
+    end else if (rsp_q_valid && rsp_is_flush && rsp_q_after_flush) begin
+      dropping <= 1'b0;
+    end
+  end
+
+  // iotlb fill, a cycle after the answer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= answer_done && rsp_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot <= read_key[KEY_W-1 -: SLOT_W];
+    fill_page <= read_key[PAGE_W-1:0];
+    fill_pa_page <= rsp_q[PTW_PAGE_HI:PTW_PAGE_LO];
+    fill_perm <= {rsp_q[PTW_RSP_PERM_WRITE], rsp_q[PTW_RSP_PERM_READ]};
+  end
+
+  // walk id broadcast, answers first, then reverts of an invalidation
+  assign revert_onehot = first_one(revert_pending);
+  assign revert_now = (revert_pending != '0) && !answer_done;
+  assign revert_busy = (revert_pending != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bcast_valid <= 1'b0;
+    end else begin
+      bcast_valid <= answer_done || revert_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bcast_revert <= !answer_done;
+    bcast_id <= answer_done ? rsp_id : encode(revert_onehot);
+  end
+
+  // invalidation match, registered in cam_q
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      inv_hit[i] = !free_vec[i]
+                   && ((inv_kind == INV_ALL)
+                       || ((inv_kind == INV_SLOT) && slot_equal[i])
+                       || ((inv_kind == INV_PAGE) && slot_equal[i] && page_equal[i]));
+      inv_match[i] = inv_mark && cam_q[i] && !free_vec[i];
+    end
+  end
+
+  // free one drained entry a cycle, never one that s5 is merging into
+  assign freeable = done_vec & ~nonempty & drained & ~s5_block;
+  assign free_onehot = first_one(freeable);
+  assign walk_return_free = (freeable != '0);
+
+  // entries
+  for (genvar i = 0; i < N; i++) begin : g_walk
+    p2p_clock_gate u_key_gate (
+      .clk  (clk),
+      .en   (alloc && alloc_onehot[i]),
+      .te   (scan_en),
+      .gclk (key_gclk[i])
+    );
+
+    p2p_clock_gate u_answer_gate (
+      .clk  (clk),
+      .en   (answer_row[i]),
+      .te   (scan_en),
+      .gclk (answer_gclk[i])
+    );
+
+    p2p_clock_gate u_head_gate (
+      .clk  (clk),
+      .en   (head_from_park[i] || head_from_pop[i]),
+      .te   (scan_en),
+      .gclk (head_gclk[i])
+    );
+
+    p2p_clock_gate u_tail_gate (
+      .clk  (clk),
+      .en   (s5_miss && target[i]),
+      .te   (scan_en),
+      .gclk (tail_gclk[i])
+    );
+
+    logic [KEY_W-1:0]    key_row;
+    logic [RID_W-1:0]    rid_row;
+    logic [ANSWER_W-1:0] answer_word;
+    logic [PARK_W-1:0]   head_row;
+    logic [PARK_W-1:0]   tail_row;
+
+    always_ff @(posedge key_gclk[i]) begin
+      key_row <= {s5_slot, s5_iova_page};
+      rid_row <= s5_rid;
+    end
+
+    always_ff @(posedge answer_gclk[i]) begin
+      answer_word <= {!rsp_ok, rsp_q[PTW_RSP_PERM_WRITE], rsp_q[PTW_RSP_PERM_READ], rsp_q[PTW_PAGE_HI:PTW_PAGE_LO]};
+    end
+
+    always_ff @(posedge head_gclk[i]) begin
+      head_row <= head_from_park[i] ? park_slot : pop_next;
+    end
+
+    always_ff @(posedge tail_gclk[i]) begin
+      tail_row <= park_slot;
+    end
+
+    assign key[i] = key_row;
+    assign rid[i] = rid_row;
+    assign answer[i] = answer_word;
+    assign head[i] = head_row;
+    assign tail[i] = tail_row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[i] <= W_FREE;
+        stale[i] <= 1'b0;
+      end else if (alloc && alloc_onehot[i]) begin
+        state[i] <= W_NEED;
+        stale[i] <= 1'b0;
+      end else if (free_onehot[i]) begin
+        state[i] <= W_FREE;
+        stale[i] <= 1'b0;
+      end else if (answer_valid && rsp_onehot[i]) begin
+        state[i] <= answer_stale ? W_NEED : W_DONE;
+        stale[i] <= 1'b0;
+      end else if (inv_match[i] && out_vec[i]) begin
+        stale[i] <= 1'b1;
+      end else if (inv_match[i] && done_vec[i] && nonempty[i]) begin
+        state[i] <= W_NEED;
+      end else if (inv_match[i] && done_vec[i]) begin
+        stale[i] <= 1'b1;
+      end else if (req_load_walk && need_onehot[i]) begin
+        state[i] <= W_OUT;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        nonempty[i] <= 1'b0;
+      end else if (s5_miss && target[i]) begin
+        nonempty[i] <= 1'b1;
+      end else if (pop && pick_q[i] && pop_last) begin
+        nonempty[i] <= 1'b0;
+      end
+    end
+
+    // misses already past the lookup may still merge after the fill
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drain[i] <= 3'd0;
+      end else if (answer_row[i]) begin
+        drain[i] <= 3'd5;
+      end else if (!drained[i]) begin
+        drain[i] <= drain[i] - 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        revert_pending[i] <= 1'b0;
+      end else if (inv_match[i] && done_vec[i] && nonempty[i]) begin
+        revert_pending[i] <= 1'b1;
+      end else if (revert_now && revert_onehot[i]) begin
+        revert_pending[i] <= 1'b0;
+      end
+    end
+  end
+
+endmodule
