@@ -33,7 +33,7 @@ set core_margin 1.08
 # macros
 set macro_halo 2.0
 set macro_edge_gap 14.0
-set iotlb_channel 12.0
+set iotlb_channel 10.0
 set payload_channel 10.0
 set macro_back_gap 4.0
 set stack_gap 1.08

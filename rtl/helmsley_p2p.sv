@@ -1,7 +1,7 @@
 module helmsley_p2p
   import p2p_pkg::*;
 #(
-  parameter int SB_ENTRIES = 128
+  parameter int SB_ENTRIES = 32
 ) (
   input  logic              core_clk,
   input  logic              pcie_clk,
@@ -520,6 +520,7 @@ module helmsley_p2p
     .rst                (core_rst),
     .rst_hs             (core_rst_hs),
     .scan_en            (scan_en),
+    .s4_valid           (s4_valid),
     .s4_slot            (s4_slot),
     .s4_iova_page       (s4_iova_page),
     .s5_valid           (s5_valid),

@@ -214,7 +214,7 @@ module p2p_acl
   };
 
   // unsupported request completion
-  assign s5_memory = !s5_park_hdr[HDR_FMT_HI] && (s5_park_hdr[HDR_TYPE_HI:HDR_TYPE_LO+1] == 4'b0000);
+  assign s5_memory = !s5_park_hdr[HDR_FMT_HI] && (s5_park_hdr[HDR_TYPE_HI:HDR_TYPE_LO] == 5'b00000);
   assign s5_lower_address = s5_memory ? s5_offset[6:0] : 7'd0;
 
   assign s5_completion_hdr = {

@@ -311,7 +311,8 @@ module p2p_csr
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_clear <= 1'b0;
-      fault_seen <= 1'b0;
+      // a fault logged before the reset raises no new interrupt after it
+      fault_seen <= fault_valid;
       irq_status <= '0;
       cfg_irq <= 1'b0;
     end else begin

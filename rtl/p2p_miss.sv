@@ -8,6 +8,7 @@ module p2p_miss
   input  logic                rst_hs,
   input  logic                scan_en,
 
+  input  logic                s4_valid,
   input  logic [SLOT_W-1:0]   s4_slot,
   input  logic [PAGE_W-1:0]   s4_iova_page,
 
@@ -128,6 +129,7 @@ module p2p_miss
   logic [PARK_W-1:0]   park_slot;
   logic                link;
   logic [NPARK-1:0]    link_row;
+  logic [N-1:0]        s4_block;
   logic [N-1:0]        s5_block;
 
   // replay
@@ -549,8 +551,9 @@ module p2p_miss
     end
   end
 
-  // free one drained entry a cycle, never one that s5 is merging into
-  assign freeable = done_vec & ~nonempty & drained & ~s5_block;
+  // free one drained entry a cycle, never one that s4 matches or s5 is merging into
+  assign s4_block = {N{s4_valid && !inv_compare}} & cam_hit;
+  assign freeable = done_vec & ~nonempty & drained & ~s5_block & ~s4_block;
   assign free_onehot = first_one(freeable);
   assign walk_return_free = (freeable != '0);
 

@@ -1,0 +1,2 @@
+include flow/flow.mk
+include model/model.mk
