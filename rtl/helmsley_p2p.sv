@@ -203,6 +203,7 @@ module helmsley_p2p
   logic                inv_hold;
   logic                answer_hold;
   logic                inv_compare;
+  logic                inv_compare_next;
   logic                inv_mark;
   logic                sweep_start;
   logic [1:0]          cmd_kind;
@@ -235,6 +236,7 @@ module helmsley_p2p
   logic                cut_valid;
   logic [BEAT_W-1:0]   cut_slot;
   logic [BEAT_W-1:0]   look_slot;
+  logic [BEAT_W-1:0]   link_slot;
   logic                look_written;
   logic                look_cut;
   logic [BEAT_W-1:0]   look_next;
@@ -520,6 +522,8 @@ module helmsley_p2p
     .rst                (core_rst),
     .rst_hs             (core_rst_hs),
     .scan_en            (scan_en),
+    .s3_slot            (s3_slot),
+    .s3_iova_page       (s3_iova_page),
     .s4_valid           (s4_valid),
     .s4_slot            (s4_slot),
     .s4_iova_page       (s4_iova_page),
@@ -562,6 +566,7 @@ module helmsley_p2p
     .rpl_walk_fault     (rpl_walk_fault),
     .answer_hold        (answer_hold),
     .inv_compare        (inv_compare),
+    .inv_compare_next   (inv_compare_next),
     .inv_mark           (inv_mark),
     .inv_kind           (cmd_kind),
     .inv_slot           (cmd_slot),
@@ -592,6 +597,7 @@ module helmsley_p2p
     .hold           (inv_hold),
     .answer_hold    (answer_hold),
     .compare        (inv_compare),
+    .compare_next   (inv_compare_next),
     .mark           (inv_mark),
     .sweep_start    (sweep_start),
     .cmd_kind       (cmd_kind),
@@ -662,6 +668,7 @@ module helmsley_p2p
     .cut_valid    (cut_valid),
     .cut_slot     (cut_slot),
     .look_slot    (look_slot),
+    .link_slot    (link_slot),
     .look_written (look_written),
     .look_cut     (look_cut),
     .look_next    (look_next),
@@ -687,6 +694,7 @@ module helmsley_p2p
     .rel_drop        (rel_drop),
     .release_ready   (release_ready),
     .look_slot       (look_slot),
+    .link_slot       (link_slot),
     .look_written    (look_written),
     .look_cut        (look_cut),
     .look_next       (look_next),

@@ -52,6 +52,8 @@ module p2p_acl
   output logic [RID_W-1:0]        s5_rid
 );
 
+  localparam int HALF_W = PAGE_W / 2;
+
   logic [HDR_W-1:0]    s4_hdr;
   logic [SB_IDX_W-1:0] s4_sb_idx;
   logic                s4_slot_valid;
@@ -62,12 +64,12 @@ module p2p_acl
   logic [NPORT-1:0]    s4_allowed_ports;
   logic [NWIN-1:0]     s4_win_en;
   logic [NWIN-1:0]     s4_win_match;
-  logic [NWIN-1:0]     s4_win_first;
   logic [NWIN-1:0]     s4_win_port_ok;
   logic [FAULT_W-1:0]  s4_early_fault;
 
   logic [FAULT_W-1:0]  s5_early_fault;
   logic [PAGE_W-1:0]   s5_pa_page;
+  logic [NWIN-1:0]     s5_win_match;
   logic [NWIN-1:0]     s5_win_first;
   logic [NWIN-1:0]     s5_win_port_ok;
   logic                s5_any_window;
@@ -101,23 +103,33 @@ module p2p_acl
     s4_walk_fault <= s3_rpl_walk_fault;
   end
 
+  function automatic logic page_below(input logic [PAGE_W-1:0] a, input logic [PAGE_W-1:0] b);
+    logic high_below;
+    logic high_equal;
+    logic low_below;
+    high_below = (a[PAGE_W-1:HALF_W] < b[PAGE_W-1:HALF_W]);
+    high_equal = (a[PAGE_W-1:HALF_W] == b[PAGE_W-1:HALF_W]);
+    low_below = (a[HALF_W-1:0] < b[HALF_W-1:0]);
+    return high_below || (high_equal && low_below);
+  endfunction
+
   // window compare
   assign s4_allowed_ports = slot_ports[NPORT*s4_slot +: NPORT];
   assign s4_win_en = slot_win_en[NWIN*s4_slot +: NWIN];
 
+  // each bound is compared in two halves side by side, which halves the carry chain behind the iotlb
   always_comb begin
     for (int w = 0; w < NWIN; w++) begin
       s4_win_match[w] = s4_win_en[w]
-                        && (s4_tlb_pa_page >= win_base[PAGE_W*w +: PAGE_W])
-                        && (s4_tlb_pa_page <= win_limit[PAGE_W*w +: PAGE_W]);
+                        && !page_below(s4_tlb_pa_page, win_base[PAGE_W*w +: PAGE_W])
+                        && !page_below(win_limit[PAGE_W*w +: PAGE_W], s4_tlb_pa_page);
     end
   end
 
-  // lowest matching window wins
+  // the window's port against the slot's mask, the lowest match is taken at s5
   always_comb begin
     for (int w = 0; w < NWIN; w++) begin
-      s4_win_first[w] = s4_win_match[w] && ((s4_win_match & ((NWIN'(1) << w) - NWIN'(1))) == '0);
-      s4_win_port_ok[w] = s4_win_first[w] && s4_allowed_ports[win_port[PORT_W*w +: PORT_W]];
+      s4_win_port_ok[w] = s4_allowed_ports[win_port[PORT_W*w +: PORT_W]];
     end
   end
 
@@ -158,13 +170,20 @@ module p2p_acl
     s5_hit <= s4_tlb_hit;
     s5_pa_page <= s4_tlb_pa_page;
     s5_early_fault <= s4_early_fault;
-    s5_win_first <= s4_win_first;
+    s5_win_match <= s4_win_match;
     s5_win_port_ok <= s4_win_port_ok;
   end
 
+  // lowest matching window wins
+  always_comb begin
+    for (int w = 0; w < NWIN; w++) begin
+      s5_win_first[w] = s5_win_match[w] && ((s5_win_match & ((NWIN'(1) << w) - NWIN'(1))) == '0);
+    end
+  end
+
   // verdict
-  assign s5_any_window = (s5_win_first != '0);
-  assign s5_port_ok = (s5_win_port_ok != '0);
+  assign s5_any_window = (s5_win_match != '0);
+  assign s5_port_ok = ((s5_win_first & s5_win_port_ok) != '0);
 
   always_comb begin
     s5_window_port = '0;
@@ -214,7 +233,7 @@ module p2p_acl
   };
 
   // unsupported request completion
-  assign s5_memory = !s5_park_hdr[HDR_FMT_HI] && (s5_park_hdr[HDR_TYPE_HI:HDR_TYPE_LO] == 5'b00000);
+  assign s5_memory = (s5_park_hdr[HDR_TYPE_HI:HDR_TYPE_LO] == 5'b00000);
   assign s5_lower_address = s5_memory ? s5_offset[6:0] : 7'd0;
 
   assign s5_completion_hdr = {

@@ -57,8 +57,13 @@ module p2p_counters
   // counters
   // Each counter sits behind its own clock gate, opened by its event or by reset, so the
   // reset and the increment share one and-gate per bit instead of a hold mux.
+  // Each counter is four 16-bit parts, and a part counts when the parts below it are all ones. The
+  // lowest part changes at every event, so its flag is registered a cycle ahead, and the flags of
+  // the others are read from their values. No carry then runs further than 16 bits in one cycle.
   for (genvar k = 0; k < NCNT; k++) begin : g_counter
     logic [CNT_W-1:0] count_q;
+    logic             low_full_q;
+    logic [3:0]       carry;
 
     p2p_clock_gate u_gate (
       .clk  (clk),
@@ -67,11 +72,22 @@ module p2p_counters
       .gclk (counter_clk[k])
     );
 
+    assign carry[0] = 1'b1;
+    assign carry[1] = low_full_q;
+    assign carry[2] = low_full_q && (&count_q[31:16]);
+    assign carry[3] = low_full_q && (&count_q[47:16]);
+
     always_ff @(posedge counter_clk[k]) begin
       if (rst) begin
         count_q <= '0;
+        low_full_q <= 1'b0;
       end else begin
-        count_q <= count_q + 1'b1;
+        for (int part = 0; part < 4; part++) begin
+          if (carry[part]) begin
+            count_q[16*part +: 16] <= count_q[16*part +: 16] + 16'd1;
+          end
+        end
+        low_full_q <= (count_q[15:0] == 16'hFFFE);
       end
     end
 

@@ -18,6 +18,7 @@ module p2p_egress
   output logic                release_ready,
 
   output logic [BEAT_W-1:0]   look_slot,
+  output logic [BEAT_W-1:0]   link_slot,
   input  logic                look_written,
   input  logic                look_cut,
   input  logic [BEAT_W-1:0]   look_next,
@@ -65,17 +66,25 @@ module p2p_egress
   logic                head_valid;
 
   // beat sequencer
+  // The slot in hand has two kept copies that address the payload state, so that the wide selects
+  // there do not load the register that the macros read.
   logic                started;
   logic [BEAT_W-1:0]   cur_slot;
+  (* keep *) logic [BEAT_W-1:0] look_copy;
+  (* keep *) logic [BEAT_W-1:0] link_copy;
   logic [6:0]          left_now;
   logic [1:0]          rd_ptr_next;
-  logic [1:0]          count_left;
-  logic [SPAN_W-1:0]   next_span;
-  logic [BEAT_W-1:0]   next_first;
-  logic [6:0]          next_beats;
   logic                abort_pending;
   logic                x_free;
   logic                m_room;
+  logic                dropping;
+  logic                proceed;
+  logic                want_read;
+  logic                want_zero;
+  logic                want_abort;
+  logic                want_free;
+  logic                want_advance;
+  logic                want_done;
   logic                issue;
   logic                issue_read;
   logic                issue_zero;
@@ -84,9 +93,21 @@ module p2p_egress
   logic                issue_eop;
   logic                issue_last;
   logic                slot_free;
-  logic                advance;
   logic                done;
   logic                drop_done;
+  logic [SPAN_W-1:0]   span_now;
+  logic [SPAN_W-1:0]   span_after;
+  logic [BEAT_W-1:0]   first_now;
+  logic [6:0]          beats_now;
+  logic [BEAT_W-1:0]   first_after;
+  logic [6:0]          beats_after;
+  // kept, so that synthesis leaves xb_ready on the last select before the registers
+  (* keep *) logic              started_go;
+  (* keep *) logic [BEAT_W-1:0] slot_go;
+  (* keep *) logic [6:0]        left_go;
+  (* keep *) logic              started_stay;
+  (* keep *) logic [BEAT_W-1:0] slot_stay;
+  (* keep *) logic [6:0]        left_stay;
 
   // macro output stage
   logic                m_valid;
@@ -165,88 +186,139 @@ module p2p_egress
   end
 
   // sequencer, the slot and count of the beat in hand are kept in registers
-  assign look_slot = cur_slot;
   assign x_free = !xb_valid || xb_ready;
   assign m_room = !m_valid || x_free;
 
+  // Every decision is taken as if the macro stage had room, and xb_ready, which arrives late in the
+  // cycle, only picks between the two outcomes at the registers.
   always_comb begin
-    issue_read = 1'b0;
-    issue_zero = 1'b0;
-    issue_abort = 1'b0;
+    dropping = 1'b0;
+    want_read = 1'b0;
+    want_zero = 1'b0;
+    want_abort = 1'b0;
+    want_free = 1'b0;
+    want_advance = 1'b0;
+    want_done = 1'b0;
     issue_sop = 1'b0;
     issue_eop = 1'b1;
     issue_last = 1'b0;
-    slot_free = 1'b0;
-    advance = 1'b0;
-    done = 1'b0;
-    drop_done = 1'b0;
     if (abort_pending) begin
-      issue_abort = m_room;
+      want_abort = 1'b1;
     end else if (head_valid && head_drop) begin
+      dropping = 1'b1;
       if (left_now == 7'd0) begin
-        done = 1'b1;
+        want_done = 1'b1;
       end else if (look_cut) begin
-        slot_free = 1'b1;
-        done = 1'b1;
+        want_free = 1'b1;
+        want_done = 1'b1;
       end else if (look_written) begin
-        slot_free = 1'b1;
-        done = (left_now == 7'd1);
-        advance = (left_now != 7'd1);
+        want_free = 1'b1;
+        want_done = (left_now == 7'd1);
+        want_advance = (left_now != 7'd1);
       end
-      drop_done = done;
     end else if (head_valid && (left_now == 7'd0)) begin
-      issue_zero = m_room;
+      want_zero = 1'b1;
       issue_sop = 1'b1;
       issue_last = 1'b1;
-      done = m_room;
+      want_done = 1'b1;
     end else if (head_valid && look_cut) begin
-      issue_abort = m_room;
+      want_abort = 1'b1;
       issue_last = 1'b1;
-      slot_free = m_room;
-      done = m_room;
+      want_free = 1'b1;
+      want_done = 1'b1;
     end else if (head_valid && look_written) begin
-      issue_read = m_room;
+      want_read = 1'b1;
       issue_sop = !started;
       issue_eop = (left_now == 7'd1);
       issue_last = (left_now == 7'd1);
-      slot_free = m_room;
-      done = m_room && (left_now == 7'd1);
-      advance = m_room && (left_now != 7'd1);
+      want_free = 1'b1;
+      want_done = (left_now == 7'd1);
+      want_advance = (left_now != 7'd1);
     end
   end
 
+  // a drop walks its beats without the macro stage
+  assign proceed = m_room || dropping;
+  assign issue_read = want_read && m_room;
+  assign issue_zero = want_zero && m_room;
+  assign issue_abort = want_abort && m_room;
   assign issue = issue_read || issue_zero || issue_abort;
+  assign slot_free = want_free && proceed;
+  assign done = want_done && proceed;
+  assign drop_done = want_done && dropping;
   assign rd_valid = issue_read;
-  assign rd_slot = look_slot;
+  assign rd_slot = cur_slot;
 
+  assign look_slot = look_copy;
+  assign link_slot = link_copy;
+
+  // next entry, with and without the head leaving
   assign rd_ptr_next = (rd_ptr == 2'(DEPTH - 1)) ? 2'd0 : rd_ptr + 2'd1;
-  assign count_left = count - 2'(done);
+
   always_comb begin
-    case (done ? rd_ptr_next : rd_ptr)
-      2'd1: next_span = span[1];
-      2'd2: next_span = span[2];
-      default: next_span = span[0];
+    case (rd_ptr)
+      2'd1: span_now = span[1];
+      2'd2: span_now = span[2];
+      default: span_now = span[0];
+    endcase
+    case (rd_ptr_next)
+      2'd1: span_after = span[1];
+      2'd2: span_after = span[2];
+      default: span_after = span[0];
     endcase
   end
-  assign next_first = (count_left != 2'd0) ? next_span[7 +: BEAT_W] : rel_first_beat;
-  assign next_beats = (count_left != 2'd0) ? next_span[6:0] : rel_beats;
+
+  assign first_now = (count != 2'd0) ? span_now[7 +: BEAT_W] : rel_first_beat;
+  assign beats_now = (count != 2'd0) ? span_now[6:0] : rel_beats;
+  assign first_after = (count > 2'd1) ? span_after[7 +: BEAT_W] : rel_first_beat;
+  assign beats_after = (count > 2'd1) ? span_after[6:0] : rel_beats;
+
+  // sequencer state if the beat moves
+  always_comb begin
+    started_go = started;
+    slot_go = cur_slot;
+    left_go = left_now;
+    if (want_advance) begin
+      started_go = 1'b1;
+      slot_go = look_next;
+      left_go = left_now - 7'd1;
+    end else if (want_done) begin
+      started_go = 1'b0;
+      slot_go = first_after;
+      left_go = beats_after;
+    end else if (!head_valid) begin
+      started_go = 1'b0;
+      slot_go = first_now;
+      left_go = beats_now;
+    end
+  end
+
+  // sequencer state if the beat waits
+  always_comb begin
+    started_stay = started;
+    slot_stay = cur_slot;
+    left_stay = left_now;
+    if (!head_valid) begin
+      started_stay = 1'b0;
+      slot_stay = first_now;
+      left_stay = beats_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
       cur_slot <= '0;
+      look_copy <= '0;
+      link_copy <= '0;
       left_now <= '0;
       abort_pending <= 1'b1;
     end else begin
-      if (advance) begin
-        started <= 1'b1;
-        cur_slot <= look_next;
-        left_now <= left_now - 7'd1;
-      end else if (done || !head_valid) begin
-        started <= 1'b0;
-        cur_slot <= next_first;
-        left_now <= next_beats;
-      end
+      started <= proceed ? started_go : started_stay;
+      cur_slot <= proceed ? slot_go : slot_stay;
+      look_copy <= proceed ? slot_go : slot_stay;
+      link_copy <= proceed ? slot_go : slot_stay;
+      left_now <= proceed ? left_go : left_stay;
       if (abort_pending && m_room) begin
         abort_pending <= 1'b0;
       end
@@ -265,7 +337,7 @@ module p2p_egress
   end
 
   always_ff @(posedge clk) begin
-    beat_free_slot <= look_slot;
+    beat_free_slot <= cur_slot;
     sb_free_b_idx <= head_idx;
   end
 
@@ -278,12 +350,12 @@ module p2p_egress
   );
 
   always_ff @(posedge m_gclk) begin
-    m_hdr <= issue_abort ? '0 : head_hdr;
+    m_hdr <= want_abort ? '0 : head_hdr;
     m_port <= abort_pending ? '0 : head_port;
     m_sop <= issue_sop;
     m_eop <= issue_eop;
-    m_abort <= issue_abort;
-    m_zero <= !issue_read;
+    m_abort <= want_abort;
+    m_zero <= !want_read;
     m_last <= issue_last;
     m_idx <= head_idx;
   end

@@ -22,6 +22,7 @@ module p2p_inv
   output logic              hold,
   output logic              answer_hold,
   output logic              compare,
+  output logic              compare_next,
   output logic              mark,
   output logic              sweep_start,
   output logic [1:0]        cmd_kind,
@@ -75,13 +76,15 @@ module p2p_inv
   end
 
   // sequence, the compare strobe is registered and falls on the last drain cycle
+  assign compare_next = !rst && (state == INV_DRAIN) && (drain_count == 3'd2);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= INV_IDLE;
       drain_count <= '0;
       compare <= 1'b0;
     end else begin
-      compare <= (state == INV_DRAIN) && (drain_count == 3'd2);
+      compare <= compare_next;
       case (state)
         INV_IDLE: begin
           if (start) begin

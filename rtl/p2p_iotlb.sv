@@ -69,8 +69,8 @@ module p2p_iotlb
 
   logic                s3_lookup;
   logic                s3_replay;
-  logic [SLOT_W-1:0]   s3_slot;
-  logic [TAG_W-1:0]    s3_tag;
+  // one copy of the compare key for each way, kept apart so that each sits beside its macro
+  (* keep *) logic [SLOT_W+TAG_W-1:0] s3_key [NWAY];
   logic [PAGE_W-1:0]   s3_replay_pa_page;
   logic [1:0]          s3_replay_perm;
   logic [NWAY-1:0]     way_hit;
@@ -253,8 +253,9 @@ module p2p_iotlb
   end
 
   always_ff @(posedge clk) begin
-    s3_slot <= slot;
-    s3_tag <= iova_page[PAGE_W-1:SET_W];
+    for (int way = 0; way < NWAY; way++) begin
+      s3_key[way] <= {slot, iova_page[PAGE_W-1:SET_W]};
+    end
     s3_replay_pa_page <= replay_pa_page;
     s3_replay_perm <= replay_perm;
   end
@@ -264,8 +265,7 @@ module p2p_iotlb
     for (int way = 0; way < NWAY; way++) begin
       way_hit[way] = s3_lookup
                      && tag_rdata[way][TAG_VALID]
-                     && (tag_rdata[way][TAG_SLOT_HI:TAG_SLOT_LO] == s3_slot)
-                     && (tag_rdata[way][TAG_PAGE_HI:TAG_PAGE_LO] == s3_tag);
+                     && (tag_rdata[way][TAG_SLOT_HI:TAG_PAGE_LO] == s3_key[way]);
     end
   end
 

@@ -8,6 +8,8 @@ module p2p_miss
   input  logic                rst_hs,
   input  logic                scan_en,
 
+  input  logic [SLOT_W-1:0]   s3_slot,
+  input  logic [PAGE_W-1:0]   s3_iova_page,
   input  logic                s4_valid,
   input  logic [SLOT_W-1:0]   s4_slot,
   input  logic [PAGE_W-1:0]   s4_iova_page,
@@ -57,6 +59,7 @@ module p2p_miss
 
   input  logic                answer_hold,
   input  logic                inv_compare,
+  input  logic                inv_compare_next,
   input  logic                inv_mark,
   input  logic [1:0]          inv_kind,
   input  logic [SLOT_W-1:0]   inv_slot,
@@ -147,7 +150,7 @@ module p2p_miss
   logic [HDR_W/2-1:0]  park_low;
 
   // free
-  logic [N-1:0]        freeable;
+  logic [N-1:0]        free_pick;
   logic [N-1:0]        free_onehot;
 
   // walker link
@@ -223,8 +226,12 @@ module p2p_miss
   end
 
   // merge compare at s4, lent to the invalidation a cycle before its mark
-  assign cam_slot = inv_compare ? inv_slot : s4_slot;
-  assign cam_page = inv_compare ? inv_page : s4_iova_page;
+  // The key is chosen a cycle ahead into a register of its own, so that the wide compare starts at a
+  // register and not behind a select that fans out to every entry.
+  always_ff @(posedge clk) begin
+    cam_slot <= inv_compare_next ? inv_slot : s3_slot;
+    cam_page <= inv_compare_next ? inv_page : s3_iova_page;
+  end
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -387,10 +394,20 @@ module p2p_miss
   end
 
   // walker request, one walk at a time from the lowest waiting entry
-  assign need_onehot = first_one(need_vec);
+  // The entry is picked a cycle ahead, so that the key read behind it starts at a register. A pick
+  // stays valid, because a waiting entry leaves that state only by its own request and the request
+  // register is full in the cycle after a load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_onehot <= '0;
+    end else begin
+      need_onehot <= first_one(need_vec);
+    end
+  end
+
   // the valid register leaves reset a cycle before the rest, so nothing loads while rst holds
   assign req_load_flush = !rst && !ptw_req_valid && flush_pending;
-  assign req_load_walk = !rst && !ptw_req_valid && !flush_pending && !dropping && !rsp_q_valid && (need_vec != '0);
+  assign req_load_walk = !rst && !ptw_req_valid && !flush_pending && !dropping && !rsp_q_valid && ((need_onehot & need_vec) != '0);
 
   // one read port on the keys, shared by fills and requests
   assign rsp_id = rsp_q[PTW_ID_HI:PTW_ID_LO];
@@ -523,8 +540,16 @@ module p2p_miss
   end
 
   // walk id broadcast, answers first, then reverts of an invalidation
-  assign revert_onehot = first_one(revert_pending);
-  assign revert_now = (revert_pending != '0) && !answer_done;
+  // the entry to revert is picked a cycle ahead, skipping the last pick
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      revert_onehot <= '0;
+    end else begin
+      revert_onehot <= first_one(revert_pending & ~revert_onehot);
+    end
+  end
+
+  assign revert_now = ((revert_onehot & revert_pending) != '0) && !answer_done;
   assign revert_busy = (revert_pending != '0);
 
   always_ff @(posedge clk) begin
@@ -552,10 +577,27 @@ module p2p_miss
   end
 
   // free one drained entry a cycle, never one that s4 matches or s5 is merging into
+  // The entry is picked a cycle ahead, skipping the last pick and the last match, and the blocks are
+  // checked again when it is freed, because the s4 compare ends too late for a priority pick behind it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_pick <= '0;
+    end else begin
+      free_pick <= first_one(done_vec & ~nonempty & drained & ~cam_q & ~free_pick);
+    end
+  end
+
   assign s4_block = {N{s4_valid && !inv_compare}} & cam_hit;
-  assign freeable = done_vec & ~nonempty & drained & ~s5_block & ~s4_block;
-  assign free_onehot = first_one(freeable);
-  assign walk_return_free = (freeable != '0);
+  assign free_onehot = free_pick & done_vec & ~nonempty & drained & ~s5_block & ~s4_block;
+
+  // the credit comes back a cycle after the free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_return_free <= 1'b0;
+    end else begin
+      walk_return_free <= (free_onehot != '0);
+    end
+  end
 
   // entries
   for (genvar i = 0; i < N; i++) begin : g_walk

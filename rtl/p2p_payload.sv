@@ -22,6 +22,7 @@ module p2p_payload
   input  logic [BEAT_W-1:0] cut_slot,
 
   input  logic [BEAT_W-1:0] look_slot,
+  input  logic [BEAT_W-1:0] link_slot,
   output logic              look_written,
   output logic              look_cut,
   output logic [BEAT_W-1:0] look_next,
@@ -36,7 +37,15 @@ module p2p_payload
   localparam int NSLICE = DATA_W / 64;
 
   logic [N-1:0]        free_map;
-  logic [N-1:0]        fresh_onehot;
+  logic [N-1:0]        lowest_onehot;
+  logic                lowest_valid;
+  logic [BEAT_W-1:0]   lowest_slot;
+  // kept copies of the valid flags for the refill, so that the ones the header credit reads sit
+  // beside the first stage
+  (* keep *) logic     fresh_held;
+  (* keep *) logic     spare_held;
+  logic                keep_fresh;
+  logic                keep_spare;
   logic                refill;
   logic [N-1:0]        written;
   logic [N-1:0]        cut;
@@ -69,11 +78,15 @@ module p2p_payload
     return index;
   endfunction
 
-  // free slots, one spare held ahead so that a header can take two
-  assign fresh_onehot = first_one(free_map);
-  assign fresh_valid = (free_map != '0);
-  assign fresh_slot = encode(fresh_onehot);
-  assign refill = fresh_valid && !take_fresh && (!spare_valid || take_spare);
+  // Two free slots are held in registers, fresh and spare, so that a header can take two. The free
+  // map refills one of them a cycle, which keeps up with a write because its header takes two slots,
+  // its middle beats one each and its last beat none.
+  assign lowest_onehot = first_one(free_map);
+  assign lowest_valid = (free_map != '0);
+  assign lowest_slot = encode(lowest_onehot);
+  assign keep_fresh = fresh_held && !take_fresh;
+  assign keep_spare = spare_held && !take_spare;
+  assign refill = lowest_valid && !(keep_fresh && keep_spare);
 
   always_comb begin
     for (int i = 0; i < N; i++) begin
@@ -86,15 +99,26 @@ module p2p_payload
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
+      fresh_valid <= 1'b0;
+      fresh_held <= 1'b0;
+      fresh_slot <= '0;
       spare_valid <= 1'b0;
+      spare_held <= 1'b0;
       spare_slot <= '0;
     end else begin
-      free_map <= (free_map & ~({N{take_fresh || refill}} & fresh_onehot)) | free_row;
-      if (refill) begin
-        spare_valid <= 1'b1;
-        spare_slot <= fresh_slot;
-      end else if (take_spare) begin
+      free_map <= (free_map & ~({N{refill}} & lowest_onehot)) | free_row;
+      if (!keep_fresh) begin
+        fresh_valid <= lowest_valid;
+        fresh_held <= lowest_valid;
+        fresh_slot <= lowest_slot;
+      end
+      if (keep_fresh && !keep_spare) begin
+        spare_valid <= lowest_valid;
+        spare_held <= lowest_valid;
+        spare_slot <= lowest_slot;
+      end else if (!keep_spare) begin
         spare_valid <= 1'b0;
+        spare_held <= 1'b0;
       end
     end
   end
@@ -129,7 +153,7 @@ module p2p_payload
 
   assign look_written = written[look_slot];
   assign look_cut = cut[look_slot];
-  assign look_next = next[look_slot];
+  assign look_next = next[link_slot];
 
   // two banks of eight slices
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank

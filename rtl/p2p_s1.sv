@@ -74,6 +74,8 @@ module p2p_s1
   logic [8:0]          beat_credit;
   logic [N-1:0]        sb_free;
   logic [N-1:0]        sb_onehot;
+  logic                sb_load;
+  logic                sb_held;
   logic [SB_IDX_W-1:0] sb_idx;
 
   logic                is_mwr;
@@ -84,6 +86,7 @@ module p2p_s1
   logic                header_beat;
   logic                header_go;
   logic                data_go;
+  logic                data_slot_ok;
   logic                drop_go;
   logic                more_after;
   logic                take_one;
@@ -129,19 +132,20 @@ module p2p_s1
   assign beats_needed = is_mwr ? tlp_beats : 7'd0;
 
   // a header counts as a possible miss until s5
-  assign sb_onehot = first_one(sb_free);
-  assign sb_idx = encode(sb_onehot);
   assign slots_ok = !is_mwr || ((tlp_beats == 7'd1) ? (spare_valid || fresh_valid) : (spare_valid && fresh_valid));
-  assign credit_ok = (sb_free != '0)
+  assign credit_ok = sb_held
                      && (park_credit != 7'd0)
                      && (walk_credit != 7'd0)
                      && (beat_credit >= {2'b00, beats_needed})
                      && slots_ok;
 
+  // a data beat that is not the last waits for the slot of the next beat
+  assign data_slot_ok = (remaining == 7'd1) || fresh_valid || spare_valid;
+
   // pop: replays first, headers only with credit and no answer or hold pending
   assign header_beat = fifo_valid && !in_write && !in_discard && fifo_sop;
   assign header_go = header_beat && credit_ok && !hold && !answer_pending && !rpl_valid && !fifo_flush;
-  assign data_go = fifo_valid && in_write && !rpl_valid && !fifo_flush;
+  assign data_go = fifo_valid && in_write && !rpl_valid && !fifo_flush && data_slot_ok;
   assign drop_go = fifo_valid && !in_write && (in_discard || !fifo_sop) && !fifo_flush;
   assign fifo_pop = header_go || data_go || drop_go;
   assign ev_ingress_tlp = header_go;
@@ -219,17 +223,27 @@ module p2p_s1
     end
   end
 
+  // scoreboard entries, the next one is taken out of the free map a cycle ahead
+  assign sb_onehot = first_one(sb_free);
+  assign sb_load = !sb_held || header_go;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sb_free <= '1;
+      sb_held <= 1'b0;
+      sb_idx <= '0;
     end else begin
-      sb_free <= (sb_free & ~({N{header_go}} & sb_onehot))
+      sb_free <= (sb_free & ~({N{sb_load}} & sb_onehot))
                  | ({N{sb_free_a_valid}} & decode(sb_free_a_idx))
                  | ({N{sb_free_b_valid}} & decode(sb_free_b_idx));
+      if (sb_load) begin
+        sb_held <= (sb_free != '0);
+        sb_idx <= encode(sb_onehot);
+      end
     end
   end
 
-  assign sb_idle = (sb_free == '1);
+  assign sb_idle = sb_held && ((sb_free | decode(sb_idx)) == '1);
 
   // s2 register
   always_ff @(posedge clk) begin
