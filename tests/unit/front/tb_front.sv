@@ -423,7 +423,7 @@ module tb_front;
       e.hdr[75:64] = 12'd4;
       e.hdr[63:48] = hdr[95:80];
       e.hdr[47:40] = hdr[79:72];
-      e.hdr[38:32] = (fmt[2] == 1'b0 && kind[4:1] == 4'd0) ? address[6:0] : 7'd0;
+      e.hdr[38:32] = (kind == 5'd0) ? address[6:0] : 7'd0;
     end else begin
       e.port = port;
       e.hdr = hdr;
