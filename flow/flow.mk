@@ -54,7 +54,7 @@ $(foreach index,2 3 4 5 6 7 8 9,$(eval $(call stage_rules,$(word $(index),$(STAG
 
 # picture and checks
 $(FLOW_BUILD)/placement.png: $(FLOW_BUILD)/9_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/9_detail_place.def PICTURE_PNG=$@ PICTURE_GRID=false \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/9_detail_place.def PICTURE_PNG=$@ PICTURE_GRID=false PICTURE_WIDTH=1200 \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 
 # The check must pass on the placed design and refuse the bad settings kept in tests/cases.

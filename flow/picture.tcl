@@ -19,6 +19,6 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -width 1200 $::env(PICTURE_PNG)
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $view false

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each run below was made with the flow of the commit given, through the stage given. Timing is setup at
+the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the typical-only macro views, ideal clocks
+and placement parasitics, as the placement stage reports it. Hold is the worst hold slack at that stage,
+before any hold repair. Overflow and router DRC count are empty until routing runs. Area is the cell and
+macro area that the placement stage reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 9 9 9 9 9 15
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01 trial at 128 entries
+     - before a938adf
+     - detailed placement
+     - -39.1
+     - -219.8
+     - -6.6
+     -
+     -
+     - 35,858
+   * - r02 32 entries
+     - a938adf
+     - detailed placement
+     - -94.5
+     - -1,478.7
+     - -6.8
+     -
+     -
+     - 27,935
+   * - r03 placed timing
+     - 7e31af2
+     - detailed placement
+     - -19.4
+     - -27.9
+     - -6.8
+     -
+     -
+     - 28,223
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_trial_sb128
+   r02_sb32
+   r03_placed_timing
