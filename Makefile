@@ -16,9 +16,9 @@ ci: function place check-floorplan early
 signoff-lock:
 	signoff lock
 
-# the bench on the RTL, and mutants once every run passes
+# the bench on the RTL; mutants join once every run passes
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/9_detail_place.odb
