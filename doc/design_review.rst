@@ -3,12 +3,18 @@ Design review
 
 The plan was reviewed against the requirements before design work, in three independent readings: ordinary
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
-review, and a second review of the plan gave the cases R2-1 to R2-5. The fixes are in the plan and the
-interface specification. A status of "planned" means that the test or run has not yet passed.
+review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
+PM-3. The fixes are in the plan and the interface specification.
+
+The status is taken from what has been run. Bench runs are those of the RTL at commit 8bb8b16
+(``signoff run --only lock,design,bench``), in which every run passes except ``+test=tables_full``. The
+Murphi models and their variants pass as the protocol models document records. Size figures are from
+runs r01 and r02. "Not run" marks a check that needs the clock tree, which the flow does not build yet,
+or a simulation that has not been run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 28 8 29 20 8
+   :widths: 7 26 7 26 18 16
 
    * - id
      - failing case
@@ -24,7 +30,8 @@ interface specification. A status of "planned" means that the test or run has no
        payload slots for the whole TLP free beyond those reserved by headers in S2 to S5. No stage after
        S1 waits for a table.
      - ``+test=tables_full``, model/pipeline.m (deadlock)
-     - planned
+     - model passes; bench fails (parking full: the engine stopped after 40 headers, the table holds
+       64), listed in signoff/pending
    * - DR-02
      - A two-beat write gets slots 1 and 3 while its entry keeps only slot 1, so the egress sends another
        requester's data, or reads late beats of a 4 KB write before they are written.
@@ -32,7 +39,7 @@ interface specification. A status of "planned" means that the test or run has no
      - A 256-entry next-beat table, a written bit per beat slot checked by the egress before each beat,
        and the beat count and target port in the scoreboard entry.
      - ``+test=multibeat``, ``+test=random +seed=1``
-     - planned
+     - pass
    * - DR-03
      - A walk answer broadcasts while later misses on the same page are in S3 to S5. One merges after the
        broadcast and is never woken, and two start a second walk.
@@ -40,7 +47,7 @@ interface specification. A status of "planned" means that the test or run has no
      - The walk stays DONE until S3 to S5 have drained. A miss that merges into a DONE walk or meets its
        broadcast at S5 is written as REPLAY. An identifier is freed after its last replay.
      - ``+test=walk_race``, model/pipeline.m
-     - planned
+     - pass
    * - DR-04
      - An invalidation arrives while 30 of a walk's 40 parked headers are still to replay. They replay with
        the old translation after the command, and completion is reported before they leave.
@@ -49,7 +56,7 @@ interface specification. A status of "planned" means that the test or run has no
        their headers are walked again, and completion waits until every request translated before the
        command has left.
      - ``+test=invalidate``, model/walk_messages.m
-     - planned
+     - pass
    * - DR-05
      - Walks 0 to 5 are outstanding at a core reset, identifier 0 is reused afterwards, and the late answer
        to the old walk 0 installs another slot's page.
@@ -57,7 +64,7 @@ interface specification. A status of "planned" means that the test or run has no
      - After a core reset the engine sends a flush, drops every response until the flush answer, and
        sends no walk before it.
      - ``+test=resets``, model/walk_messages.m
-     - planned
+     - pass
    * - DR-06
      - A pcie reset alone sets the write pointer to 0 and the read side reads three slots again. A core
        reset alone lets the write side accept 11 beats into 8 slots.
@@ -65,7 +72,7 @@ interface specification. A status of "planned" means that the test or run has no
      - The FIFO is reset as one unit, each side's reset is synchronized into the other, ``rp_ready`` is
        low while either side is in reset, and a TLP cut short is discarded or ended with an abort beat.
      - ``+test=resets``, ``+test=reset_random +seed=3``
-     - planned
+     - pass
    * - DR-07
      - ``xb_valid`` gated by the asynchronous reset drops inside the crossbar's sampling window, a core
        reset leaves half a TLP on the crossbar, and a cfg reset that stops the divider leaves the cfg
@@ -74,7 +81,7 @@ interface specification. A status of "planned" means that the test or run has no
      - Resets take effect on clock edges, handshake registers one edge first, and clocks run in every
        reset. A TLP cut on ``xb_`` is closed by an abort beat.
      - ``+test=resets``, ``+test=reset_random +seed=3``, four-state reset simulation
-     - planned
+     - bench runs pass; four-state simulation not run
    * - DR-08
      - A 25 fF macro clock pin hung on a leaf buffer after the tree is built raises the clock slew from
        24 to 81 ps against 60 ps and delays the registers on that leaf by 38 ps.
@@ -82,7 +89,7 @@ interface specification. A status of "planned" means that the test or run has no
      - Every macro clock pin is a tree sink from the start, with its own leaf buffer beside the macro,
        balanced with the registers.
      - sign-off clock slew, skew and insertion script (not yet built)
-     - planned
+     - not run
    * - DR-09
      - A divider register balanced with 33,000 core sinks puts cfg_clk at 700 to 780 ps of insertion
        against 450 ps.
@@ -90,7 +97,7 @@ interface specification. A status of "planned" means that the test or run has no
      - cfg_clk is the output of a clock gate on the core tree, enabled in every second cycle, so the cfg
        registers are a balanced branch of the core tree.
      - skew and insertion script (not yet built), sign-off timing of the core to cfg paths
-     - planned
+     - not run
    * - DR-10
      - From a root at the middle of the left edge the farthest sinks are 384 um away, which costs 380 to
        510 ps of insertion.
@@ -98,15 +105,15 @@ interface specification. A status of "planned" means that the test or run has no
      - ``core_clk`` and ``scan_clk`` enter on the left edge at about a quarter of the height, at most about
        320 um from any sink, with an M7 trunk and a 360 ps budget.
      - skew and insertion script (not yet built), pin sides of the floorplan check
-     - planned
+     - not run
    * - DR-11
      - A hold mux and a reset gate on each of about 41,500 registers make about 116,000 synthesized cells,
        above the 110,000 that fit one level.
      - medium
      - Data rows are written through a clock gate per row and have no reset. Only control state is
        reset.
-     - first synthesis cell count (runs/)
-     - planned
+     - first synthesis cell count (runs r01 and r02)
+     - pass: 109,095 synthesized cells at 128 entries (r01), 79,155 at 32 (r02)
    * - DR-12
      - In shift scan_clk reaches the cfg, pcie and core registers 135 ps apart, which breaks the 60 ps skew
        and needs hold padding that costs setup in func.
@@ -114,14 +121,14 @@ interface specification. A status of "planned" means that the test or run has no
      - The cfg registers are a branch of the core tree, and the pcie tree's latency in shift is matched to
        the core tree's.
      - skew and insertion script (not yet built) in shift, sign-off hold in shift
-     - planned
+     - not run
    * - DR-13
      - At 380 ps of insertion the ``xb_`` outputs would miss the 500 ps budget by about 157 ps.
      - not a fault
      - No change, because port budgets count from the mean clock arrival at the registers, so the
        insertion delay cancels.
      - sign-off port budgets on ``xb_``
-     - planned
+     - not run
    * - R2-1
      - A two-beat write's second beat is late, and the egress follows the first slot's link left from an
        earlier use into a parked write's slot, sends that data and frees the slot.
@@ -129,7 +136,7 @@ interface specification. A status of "planned" means that the test or run has no
      - The next beat's slot is allocated when the current beat is written, and the link is written with
        the current beat, so a link is never left from an earlier use.
      - ``+test=multibeat``
-     - planned
+     - pass
    * - R2-2
      - Two core resets come close together, the answer to the first flush ends the drop after the second,
        and a walk answer from between the resets is taken for a new walk with the same identifier.
@@ -137,7 +144,7 @@ interface specification. A status of "planned" means that the test or run has no
      - On accepting a flush the walker discards every earlier answer, earlier flush answers included, and
        then answers the flush. The engine drops responses until a flush answer that follows its own flush.
      - ``+test=resets``, model/walk_messages.m
-     - planned
+     - pass
    * - R2-3
      - A pcie reset cuts a streaming write after three of its eight beats have left, and the crossbar
        holds the open TLP and its target port with nothing to close it.
@@ -145,7 +152,7 @@ interface specification. A status of "planned" means that the test or run has no
      - ``xb_abort`` is added: a cut write ends with an abort beat in place of its missing beats, one abort
        beat follows every core reset, and the crossbar discards a TLP that ends with one.
      - ``+test=resets``, ``+test=reset_random +seed=3``
-     - planned
+     - pass
    * - R2-4
      - An invalidation written during a core reset, or running when one arrives, is lost in the core, and
        software waits for its completion without end.
@@ -153,7 +160,7 @@ interface specification. A status of "planned" means that the test or run has no
      - AXI4-Lite holds its ready outputs low while the core is in reset or runs its start-up sweep, and the
        command is kept in the cfg domain and runs after the sweep.
      - ``+test=invalidate``, ``+test=resets``
-     - planned
+     - pass
    * - R2-5
      - Window enables and allowed-port masks have no reset, so after power-up an unprogrammed window can
        grant a slot access that software never allowed.
@@ -161,4 +168,30 @@ interface specification. A status of "planned" means that the test or run has no
      - Slot valid bits, allowed-port masks and window enables are reset to 0 by the cfg reset. Only
        requester IDs and the window address and port fields have no reset.
      - ``+test=registers``, ``+test=faults``
-     - planned
+     - pass
+   * - PM-1
+     - Two back-to-back misses of one requester on one page. The second makes its S4 compare in the cycle
+       in which the first allocates a walk at S5, does not see it, and allocates a second walk.
+     - high
+     - Merge bypass: when the header in S5 is a miss for the same slot and page as the header in S4, the
+       S4 match is forced to the entry that S5 merges into or allocates.
+     - model/pipeline.m, variant "no merge bypass" (one walk per page)
+     - pass; the variant fails as it must
+   * - PM-2
+     - After an IOTLB replacement a miss matches a DONE walk at S4 in the cycle in which its list is empty
+       and its drain counter reaches 0. The walk is freed at that edge and the miss merges into a free
+       entry.
+     - high
+     - Hold a matched walk: a DONE entry is not freed in a cycle in which the header in S4 matches it or
+       the header in S5 merges into it.
+     - model/pipeline.m, variant "no hold on a matched walk" (miss merged into a freed walk entry)
+     - pass; the variant fails as it must
+   * - PM-3
+     - A posted write is released at S6 in the cycle in which a later posted write of its requester reads
+       the tail. The later write takes a dependency on an entry that has left and waits until the index is
+       reused and released.
+     - high
+     - Dependency bypass: no dependency is taken when the tail is the entry released at S6 in the same
+       cycle.
+     - model/pipeline.m, variant "no dependency bypass" (dependency on an earlier posted write)
+     - pass; the variant fails as it must

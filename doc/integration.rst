@@ -38,9 +38,10 @@ Walker
 The walker must meet the walker obligations of the interface specification. Because the walker serves
 eight ports, a flush from this port discards only the answers to earlier requests of this port, and its
 flush answer comes after them. The walker must accept that ``ptw_req_valid`` falls without a transfer when
-a core reset takes effect, and it may withdraw a response that it presents when it accepts a flush. The
-engine keeps ``ptw_rsp_ready`` high except in reset and during IOTLB sweeps, so answers are not held for
-long.
+a core reset takes effect, and it may withdraw the response that it presents in the cycle after it
+accepts a flush. The engine keeps ``ptw_rsp_ready`` high except in reset, during the start-up sweep and
+while an invalidation command runs until its IOTLB sweep ends (at most about 520 core cycles for a slot),
+so answers are not held for long.
 
 Crossbar
 --------
@@ -58,6 +59,8 @@ Root-port controller
 The controller holds ``rp_valid`` and the beat until ``rp_ready`` is high, sets ``rp_eop`` on the last
 beat that the length gives, and does not interleave TLPs. After a reset of either ingress side, the engine
 discards beats until the next ``rp_sop``, so a TLP that was cut must be sent again from its first beat.
+Beats that the engine accepts in the first cycles of a core reset are discarded too, and ``rp_ready``
+rises a few ``pcie_clk`` cycles after both sides are out of reset.
 
 Scan
 ----
@@ -89,11 +92,14 @@ Pins
    * - left, upper part
      - ``ptw_``
      - M4, M6
-   * - left, about a quarter of the height from the bottom
-     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
+   * - left, a quarter of the height from the bottom
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``, ``test_mode``
+     - M4
+   * - left, between a quarter and half of the height
+     - ``axi_``, ``cfg_phase``, ``cfg_irq``
      - M4, M6
-   * - left, lower part
-     - ``axi_``, ``cfg_phase``, ``cfg_irq``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - left, below a quarter of the height
+     - ``scan_en``, ``scan_in``, ``scan_out``
      - M4, M6
    * - top of the block, M9 mesh
      - ``VDD``, ``VSS``
@@ -113,9 +119,10 @@ the pins is not included.
 Timing budgets
 --------------
 
-The budgets are the specification's. Each is counted from the mean clock arrival at the block's port
-registers, so the block's insertion delay cancels. The block's share is the clock period less the
-external delay and the setup uncertainty (3% of the period).
+The budgets are the specification's, and constraints/func.sdc and constraints/shift.sdc are the reference
+for every value below. Each is counted from the mean clock arrival at the block's port registers, so the
+block's insertion delay cancels. The block's share is the clock period less the external delay and the
+setup uncertainty (3% of the period).
 
 .. list-table::
    :header-rows: 1
@@ -159,14 +166,15 @@ external delay and the setup uncertainty (3% of the period).
 
 The reset inputs are asynchronous. Their delay from the pin to the first synchronizer stage is bounded by
 one ``core_clk`` period (909 ps). The specification sets no budget for ``cfg_phase`` and ``cfg_irq``, so
-they take the budget of the walker link and of AXI4-Lite. The scan ports are timed in shift against
-``scan_clk`` with 1000 ps outside, and in func they keep a nominal 100 ps of ``core_clk`` so that every
-port has a budget.
+``cfg_phase`` takes 400 ps of ``core_clk`` like the walker link and ``cfg_irq`` 730 ps of cfg_clk like
+AXI4-Lite. In func the scan ports (``scan_en``, ``scan_in``, ``scan_out``) keep a nominal 100 ps of
+``core_clk`` so that every port has a budget. In shift only ``scan_clk`` is defined, and every port is
+timed against it with 1000 ps outside.
 
 Hand-off
 --------
 
-``make handoff`` builds the views for chip integration:
+Chip integration takes these views:
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +195,7 @@ Hand-off
    * - SDC
      - constraints for ``func`` and for ``shift``
 
-At present the flow goes as far as placement, so the routed views (GDS, SPEF, and the LEF, Liberty and
-netlist of the final layout) are not built yet. The block is not signed off. The sign-off note with
-hold-buffer area, skew and insertion delay per domain comes with the first signed-off run.
+The flow reaches detailed placement, and the clock tree, routing and finishing stages that give a routed
+layout are being added. Only the SDC views exist (constraints/), and no other view has been built from a
+routed layout, nor is there a make target for the views yet. The block is not signed off. The sign-off note
+with hold-buffer area, skew and insertion delay per domain comes with the first signed-off run.

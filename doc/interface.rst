@@ -428,8 +428,10 @@ Walker link
 -----------
 
 Requests and responses use valid/ready handshakes on the rising edge of ``core_clk``. The engine holds
-``ptw_req_valid`` and ``ptw_req`` until ``ptw_req_ready`` is high. A walk request is sent for the first
-miss on a page of a slot. The walker answers it with a walk answer that carries the same walk identifier.
+``ptw_req_valid`` and ``ptw_req`` until ``ptw_req_ready`` is high. After a transfer ``ptw_req_valid`` is
+low for at least one cycle, so a request leaves at most every second cycle. A walk request is sent for
+the first miss on a page of a slot. The walker answers it with a walk answer that carries the same walk
+identifier.
 
 .. list-table:: Request (``ptw_req``)
    :header-rows: 1
@@ -475,8 +477,9 @@ A flush request has kind 01 and every other bit at 0. The engine looks only at t
 and the walker sends 0 in its other bits. In a walk answer with status fault, the permissions and pa_page
 are ignored. Kinds 10 and 11 are not used.
 
-``ptw_rsp_ready`` is 1 except in a core reset and while the IOTLB is swept (the start-up sweep and an
-invalidation sweep).
+``ptw_rsp_ready`` is 1 except in a core reset, during the start-up sweep, and while an invalidation
+command runs in the core, from the cycle after the core takes it until its IOTLB sweep ends. A command of
+kind 0 does not reach the core and does not lower ``ptw_rsp_ready``.
 
 Walker obligations
 ~~~~~~~~~~~~~~~~~~
@@ -487,8 +490,9 @@ Walker obligations
 - On accepting a flush, the walker discards every answer to requests it accepted earlier, whether queued
   or still to come, earlier flush answers included, and then answers the flush. After a flush has been
   transferred, the next response is that flush's answer.
-- A response that the walker presents when it accepts a flush may be withdrawn (``ptw_rsp_valid`` falls
-  without a transfer). This is the only case in which ``ptw_rsp_valid`` falls without a transfer.
+- In the cycle after it accepts a flush, the walker may withdraw the response it presents
+  (``ptw_rsp_valid`` falls without a transfer). This is the only case in which ``ptw_rsp_valid`` falls
+  without a transfer.
 - A request withdrawn by a core reset (``ptw_req_valid`` falls without a transfer) was never accepted.
 
 Flush after core reset
@@ -589,7 +593,8 @@ and payload slots for all its beats are free beyond those held for the headers a
 pipeline. The ingress FIFO holds 8 beats. ``rp_ready`` falls when it is full, which happens when the core
 stops reading for one of these reasons:
 
-- a table is short (scoreboard entries, 64 parking slots, 64 walk-table entries, 256 payload slots)
+- a table is short (``SB_ENTRIES`` scoreboard entries, 64 parking slots, 64 walk-table entries, 256
+  payload slots)
 - a parked header replays, which takes the pipeline's entry stage for that cycle
 - a walk answer is accepted, which stops headers and replays for that cycle
 - an invalidation command runs (headers wait, data beats of a write already started continue)
@@ -597,14 +602,18 @@ stops reading for one of these reasons:
 - the egress is held by ``xb_ready`` and the scoreboard fills
 
 Because the ingress is one in-order link, a full table holds the FIFO head and every requester behind it.
+Every header inside the engine holds a scoreboard entry until its TLP has left, so the engine holds at
+most ``SB_ENTRIES`` headers (32 in this build) between the FIFO and ``xb_``, misses and parked headers
+included. With 32 entries the 64 parking slots and the 64 walk-table entries never fill.
 
 A hit without contention takes nine core cycles from the ingress FIFO read to the egress port register.
 If the header is read in core cycle n, its first beat is on the ``xb_`` outputs from cycle n + 9. Each
 later beat of a write leaves within nine cycles of its own FIFO read and never before it is written. An
-assertion in the RTL checks this bound. At the ports the testbench measures the latency on an idle engine
+assertion in the RTL checks this bound. The testbench measures the latency at the ports on an idle engine
 (``FIGURE hit_latency_cycles``) as the core_clk cycles from the ``rp_`` transfer of a single-beat read
 that hits to the first cycle of its ``xb_valid``. That figure adds the ingress registers and the FIFO's
-pointer synchronizers to the nine cycles.
+pointer synchronizers to the nine cycles. On the RTL of commit 8bb8b16 it is 12 cycles in
+``+test=workload`` and 12 to 13 in ``+test=latency``, depending on the phase of ``pcie_clk``.
 
 Registers
 ---------
@@ -774,6 +783,7 @@ s and w run from 0 to 15, and k from 0 to 7. Every other address in 0x000 to 0xF
 while it is 0, a completed read of ``STATUS`` always returns it as 1. ``STATUS.walker_flushed`` is 0 from
 a core reset until the flush answer that follows it.
 
+``FAULT_LOG``, ``FAULT_RID`` and ``FAULT_PAGE_*`` read 0 while ``FAULT_LOG.valid`` is 0.
 ``FAULT_LOG.slot`` is 0 for a fault of kind 1. The fault page is the header's address[63:12] as decoded
 for a memory request, and is not meaningful for a fault of kind 2.
 
@@ -816,7 +826,8 @@ may or may not include events of the same few cycles.
      - faulted TLPs
    * - 6
      - egress TLPs
-     - TLPs started on ``xb_`` (beats with ``xb_sop``), completions included
+     - TLPs ended on ``xb_`` (transfers of a beat with ``xb_eop`` and ``xb_abort`` = 0), completions
+       included, TLPs ended by an abort beat not included
    * - 7
      - invalidations
      - invalidation commands of kind 1 to 3 completed
@@ -852,15 +863,15 @@ A write to ``INV_CMD`` starts a command. The slot comes from ``INV_CMD.slot`` an
    * - 1
      - every slot and page
      - 256 sets, one cycle each
-     - 260 core cycles
+     - 265 core cycles
    * - 2
      - one slot
      - 256 sets, two cycles each
-     - 516 core cycles
+     - 520 core cycles
    * - 3
      - one slot and page
      - one set, two cycles
-     - 6 core cycles
+     - 10 core cycles
 
 ``INV_STATUS.busy`` is 1 from the write until completion. Then ``INV_STATUS.done`` is set and stays set
 until the next command, ``IRQ_STATUS[1]`` is set and counter 7 advances (kinds 1 to 3). A kind 0 command
@@ -949,8 +960,12 @@ Port behaviour in reset
   in the edges before that counts.
 - Data outputs (``xb_hdr``, ``xb_data``, ``xb_port``, ``ptw_req``, ``axi_rdata``) have no defined value
   while their valid is low.
-- ``rp_ready`` is low while either the core or the pcie domain is in reset. After any reset of the ingress
-  FIFO, beats are accepted and discarded until the next beat with ``rp_sop``.
+- ``rp_ready`` is low while either the core or the pcie domain is in reset. It rises about five
+  ``pcie_clk`` cycles after the pcie domain leaves reset and about four after the core domain does,
+  because the FIFO's write side clears only once it sees the read side held. Beats accepted in the first
+  two or three ``pcie_clk`` cycles of a core reset, before ``rp_ready`` falls, are discarded with the
+  FIFO. After any reset of the ingress FIFO, beats are accepted and discarded until the next beat with
+  ``rp_sop``.
 - After a core reset, ``rp_ready`` can be high during the start-up sweep until the FIFO holds 8 beats.
 - After a core reset, the first beat on ``xb_`` is one abort beat, and the first request on ``ptw_`` is a
   flush (see Flush after core reset). ``ptw_rsp_ready`` is low during the start-up sweep.

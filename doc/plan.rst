@@ -21,9 +21,9 @@ includes the specification's limits in ``signoff/helmsley_p2p.limits.toml``. The
 partition, because the estimated size fits one level on the sign-off machine, and because the hit path and
 the walk-response broadcast would otherwise cross a partition edge.
 
-The sizing parameter ``SB_ENTRIES`` is the number of scoreboard entries. It is planned at 128 and may be
-set from 32 to 160. It is set after the first synthesis to bring the placed cell count nearest to 85,000.
-The value in use, and the cell count it was chosen from, are recorded in runs/.
+The sizing parameter ``SB_ENTRIES`` is the number of scoreboard entries. It may be set from 32 to 160 and
+was planned at 128. The first synthesis set it to 32, the lowest value of the range, which gives the
+placed cell count nearest to 85,000 (runs r01 and r02, see Size).
 
 Clocks and modes
 ----------------
@@ -117,7 +117,8 @@ synchronizer, so each stage is counted with one cycle of margin.
      - 16 pcie_clk cycles
 
 The minimum of 16 cycles is about twice the worst case in each domain. The start-up sweep after a core
-reset (256 core cycles, which clears the IOTLB and fills the free lists) is not part of the reset length.
+reset (256 core cycles, which clears the IOTLB) is not part of the reset length. The free maps of the
+scoreboard, the walk table, the parking slots and the payload buffer are cleared by the reset itself.
 At power-up all three resets are asserted together, and ``cfg_rst_n`` is released at least 16 cfg_clk
 cycles after ``core_rst_n``.
 
@@ -153,16 +154,16 @@ Pipeline
    * - stage
      - work
    * - S1
-     - Ingress FIFO read and beat registered. At a header, credits checked and a scoreboard entry allocated
-       from a free list, with the first payload slot of a write. For a write with more beats, the slot of
-       the next beat allocated when the current beat is written.
+     - Ingress FIFO read and beat registered. At a header, credits checked and a scoreboard entry taken,
+       with the first payload slot of a write. For a write with more beats, the slot of the next beat
+       taken when the current beat is written.
    * - S2
      - Payload beat written to the macros and its written bit set, with the next-beat link. Header
-       decoded, slot lookup, IOTLB set index presented to the eight IOTLB macros, scoreboard row
-       descriptor written (slot, type, first beat, beat count, dependency, state INFLIGHT).
+       decoded, slot lookup, IOTLB set index presented to the eight IOTLB macros.
    * - S3
      - IOTLB read, four tag compares and hit select in one cycle. Hit, way, translation and permissions
-       registered.
+       registered. Scoreboard row descriptor written (slot, type, first beat, beat count, dependency,
+       state INFLIGHT).
    * - S4
      - Translated page compared against the 16 windows, per-window results registered. Walk-table
        compare on slot and page for a possible merge, registered.
@@ -179,11 +180,19 @@ Pipeline
    * - S9
      - Egress port register.
 
+The descriptor and the dependency are written at S3 rather than S2, because the tail lookup behind the
+S2 slot match did not fit the cycle in the trial synthesis. The order of headers is the same.
+
 Replays of parked misses re-enter at S2 with the walk table's translation and use no IOTLB lookup. A
 replay has priority over the FIFO, and S1 reads nothing in a cycle in which a replay enters S2. S1 also
-holds headers while an invalidation or the start-up sweep runs, and issues no header or replay in the
-cycle in which a walk answer is accepted, because the IOTLB fill uses the macros in the following cycle.
-Data beats of a write already accepted keep flowing into S2 in every cycle that no replay takes.
+holds headers while an invalidation or the start-up sweep runs. A walk answer transferred in cycle t is
+registered, processed in t + 1 and filled into the IOTLB in t + 2, and S1 issues no header or replay in
+t + 1, so that the fill has the macros to itself. Data beats of a write already accepted keep flowing
+into S2 in every cycle that no replay takes.
+
+S1 takes the next scoreboard index and two payload slots from registers that are refilled from the free
+maps a cycle ahead. A data beat that is not the last of its write waits until a held payload slot is
+ready. The free maps are bit vectors (256 bits for the payload), and the lowest free entry is taken.
 
 Hit latency
 ~~~~~~~~~~~
@@ -215,51 +224,90 @@ stalls S6 and later. This removes the deadlock in which a full table holds S2 to
 that would free it. Because the ingress is one in-order link, a full table holds the FIFO head and every
 requester behind it.
 
+A walk-table entry's credit returns one cycle after the entry is freed. A scoreboard entry is freed one
+cycle after the ``xb_`` transfer of its last beat, or when the egress has walked the beats of a DROP entry.
+
+Every header in the engine holds a scoreboard entry, so at most ``SB_ENTRIES`` headers are parked or
+walked at once. With 32 entries the 64 parking slots and the 64 walk-table entries cannot fill, and the
+scoreboard is always the first table to run short. Whether to size the parking slots and the walk table
+to the scoreboard is open.
+
 Order and release
 ~~~~~~~~~~~~~~~~~
 
-Each slot has a tail pointer to its latest posted write still in the scoreboard. At S2 a new header of a
+Each slot has a tail pointer to its latest posted write still in the scoreboard. At S3 a new header of a
 valid slot takes a dependency on that entry, and a posted write then becomes the tail. When an entry is
 released, every row that depends on it clears its dependency by a broadcast compare, and the tail is
-cleared if it pointed at it. An entry is releasable when its state is READY, DROP or UR and it has no
-dependency. A DROP entry goes to the egress too, which walks and frees its beats without driving
-``xb_valid``. An entry is freed when the egress has finished with it.
+cleared if it pointed at it. A header at S3 takes no dependency when the tail is the entry released at S6
+in the same cycle, because the broadcast clears only dependencies already written (dependency bypass).
+Without it, the header waits on an entry that has already left.
+
+An entry is releasable when its state is READY, DROP or UR and it has no dependency. A DROP entry goes to
+the egress too, which walks and frees its beats without driving ``xb_valid``. An entry is freed when the
+egress has finished with it.
 
 Miss handling
 ~~~~~~~~~~~~~
 
 The walk table has 64 entries in the states FREE, NEED_WALK, OUTSTANDING and DONE, each with a stale bit,
 the slot, the page, the first miss's requester ID, the answer, a replay list of parking slots and a drain
-counter. The walk identifier is the entry index. At S5 a miss merges into the entry with the same slot and
-page in NEED_WALK, OUTSTANDING or DONE, or else allocates a free one. The header is parked in a free
-parking slot with its scoreboard index and appended to the entry's list. If the entry is DONE, or is
-answered in that cycle, the scoreboard row is written as REPLAY at once.
+counter. The walk identifier is the entry index. S4 compares the header's slot and page with every entry,
+using a key register loaded a cycle ahead. At S5 a miss merges into the matching entry in NEED_WALK,
+OUTSTANDING or DONE, or else allocates a free one. The header is parked in a free parking slot with its
+scoreboard index and appended to the entry's list. If the entry is DONE, or is answered in that cycle,
+the scoreboard row is written as REPLAY at once.
 
-One NEED_WALK entry at a time, the lowest index, is offered on the walker link and becomes OUTSTANDING when
-accepted. An answer to a stale walk is dropped, and the entry returns to NEED_WALK with its list kept. Any
-other answer makes the entry DONE, is stored, is filled into the IOTLB if its status is ok, and is
-broadcast by identifier to every scoreboard row in WAIT, which moves to REPLAY. The drain counter is set
-to 5, so that misses already in S3 to S5, which looked up the IOTLB before the fill, still find the walk.
-Among DONE entries with a non-empty list, the lowest index replays its head header, one replay a cycle
-(parking read address in one cycle, data in the next). A DONE entry with an empty list and a drain
-counter of 0 is freed, so an identifier is reused only after its last header has replayed.
+An entry allocated at S5 is not yet in the table for the S4 compare of the next header. When the header
+in S5 is a miss for the same slot and page as the header in S4, the S4 match is therefore forced to the
+entry that S5 merges into or allocates (merge bypass). Without it, back-to-back misses on one page
+allocate two walks.
+
+One NEED_WALK entry at a time, the lowest index, is loaded into the request register and offered on the
+walker link, and becomes OUTSTANDING when accepted. The register is loaded again only after it has
+emptied, so a request leaves at most every second cycle. An answer to a stale walk is dropped, and the
+entry returns to NEED_WALK with its list kept. Any other answer makes the entry DONE, is stored, is filled
+into the IOTLB if its status is ok, and is broadcast by identifier to every scoreboard row in WAIT, which
+moves to REPLAY. An answer with status fault wakes its rows as well, and their replays fault with kind 3
+(walk). The drain counter is set to 5, so that misses already in S3 to S5, which looked up the IOTLB
+before the fill, still find the walk. Among DONE entries with a non-empty list, the lowest index replays
+its head header, one replay a cycle (parking read address in one cycle, data in the next).
+
+A DONE entry with an empty list and a drain counter of 0 is freed, one entry a cycle, picked a cycle
+ahead, so an identifier is reused only after its last header has replayed. The entry is not freed in a
+cycle in which the header in S4 matches it or the header in S5 merges into it (hold a matched walk).
+Without this, a miss that follows an IOTLB replacement merges into an entry freed at the same edge.
 
 Invalidation
 ~~~~~~~~~~~~
 
-An invalidation command runs in core_clk in five steps:
+An invalidation command runs in core_clk in ``p2p_inv``, which keeps its own copy of the kind, slot and
+page, in five steps:
 
-1. S1 stops issuing headers and replays, and S2 to S5 drain (4 cycles).
-2. Every matching walk in NEED_WALK or OUTSTANDING, or DONE with a non-empty list, is marked stale. A stale
-   DONE entry returns to NEED_WALK at once, and its scoreboard rows in REPLAY return to WAIT.
+1. S1 stops issuing headers and replays, and the pipeline drains for 5 cycles (S2 to S5, and a replay
+   picked in the cycle before the command).
+2. The walk table is compared with the command's slot and page, and every matching entry is treated by
+   its state. An OUTSTANDING entry, or a NEED_WALK entry already loaded into the request register, is
+   marked stale, and its answer is dropped and the page walked again. A DONE entry with a non-empty list
+   returns to NEED_WALK at once, without the stale bit, and its scoreboard rows in REPLAY return to WAIT,
+   one walk identifier a cycle. A DONE entry with an empty list takes no more merges and is freed when
+   drained. Any other NEED_WALK entry is left as it is, because its walk is issued after the command.
 3. The IOTLB is swept. Kind 1 writes 256 zero tag words (256 cycles). Kind 2 reads and conditionally
-   clears every set (2 cycles a set). Kind 3 treats one set (2 cycles).
+   clears every set (2 cycles a set). Kind 3 treats one set (2 cycles). A fill that arrives during the
+   sweep is dropped, because the sweep may already have passed its set, and the replays use the walk
+   table's answer. A fill in the cycle in which the sweep starts is written and then swept.
 4. Lookups resume.
-5. Every scoreboard row in READY, DROP or UR at step 2 is marked, and the command completes when no marked
-   row is left. A mark clears when its row is freed after its last beat has left.
+5. Every scoreboard row in READY, DROP or UR at step 2 is marked, released or not, and the command
+   completes when no marked row is left. A mark clears when its row is freed after its last beat has left.
+
+``ptw_rsp_ready`` is low from the drain of step 1 until the IOTLB sweep ends (a register, so one cycle
+behind the steps), and no walk answer is taken between the compare of step 2 and the end of the sweep.
+The protocol models ask for an RTL assertion that no DONE entry with an empty list matches at step 2. It
+is not yet in the RTL.
 
 The cfg side and the core exchange the command by a four-phase handshake. Both clocks are synchronous, so
-no synchronizer is needed.
+no synchronizer is needed. A command of kind 0 completes in the cfg domain and does not reach the core.
+The core reports ``inv_busy`` from the cycle in which it takes the command until it drops ``inv_done``, so
+a command written after a cfg reset is refused while the core still runs an earlier one.
 
 Units
 -----
@@ -292,9 +340,11 @@ Units
    * - ``p2p_sb``
      - reorder scoreboard of ``SB_ENTRIES`` rows, walk-answer broadcast, requester order, release
    * - ``p2p_payload``
-     - payload buffer of 16 macros, slot free list, next-beat links, written and cut bits
+     - payload buffer of 16 macros, slot free map, next-beat links, written and cut bits
    * - ``p2p_egress``
      - beat sequencing, abort beats, egress queue, ``xb_`` port registers
+   * - ``p2p_inv``
+     - invalidation sequencer, ``core_ready`` after the start-up sweep
    * - ``p2p_csr``
      - AXI4-Lite slave and configuration registers in cfg_clk
    * - ``p2p_counters``
@@ -360,35 +410,70 @@ about 50 registers (25 fF).
 Size
 ----
 
+The estimate below counts registers at 128 entries. The scoreboard row is 170 bits (state 3, slot 4, slot
+valid 1, type 1, walk identifier 6, dependency 8, first beat 8, beat count 7, port 3, header 128,
+invalidation mark 1). ASAP7 has no register with an enable and no two-input mux cell, so a hold mux on
+every register would add a gate to each and take synthesis past the sign-off machine's limit of about
+110,000 cells in one level. Data rows are therefore written through a clock gate per row and have no
+reset. The measured column is from a synthesis of run r01 that kept the units apart.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - unit
-     - registers at SB_ENTRIES = 128
+     - estimated registers at 128 entries
+     - synthesized cells at 128 entries (r01)
    * - scoreboard
      - about 20,700
+     - 43,905
    * - miss parking and walk table
      - about 8,800
+     - 31,791
    * - ingress
      - about 6,500
+     - 9,848
    * - configuration
      - about 2,600
+     - 8,086
    * - IOTLB, egress, counters and the rest
      - about 2,900
+     - 9,129 payload, about 16,900 the rest
    * - total
      - about 41,500
+     -
 
-The scoreboard row in this plan is 170 bits (state 3, slot 4, slot valid 1, type 1, walk identifier 6,
-dependency 8, first beat 8, beat count 7, port 3, header 128, invalidation mark 1), against 159 bits in the
-first estimate. The difference, about 1,400 registers at 128 entries, is within the accuracy of the
-estimate and is taken up by ``SB_ENTRIES``.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
-ASAP7 has no register with an enable and no two-input mux cell, so a hold mux on every register would add
-a gate to each and take synthesis past the sign-off machine's limit of about 110,000 cells in one level.
-Data rows are therefore written through a clock gate per row and have no reset. The estimate is then about
-77,000 synthesized and 89,000 placed cells at 128 entries, about 19,000 um2 of cells. Since 89,000 is
-above the 85,000 planned, the first synthesis is expected to bring ``SB_ENTRIES`` below 128.
+   * - figure
+     - estimate, 128 entries
+     - r01, 128 entries
+     - r02, 32 entries
+     - r03, 32 entries
+   * - registers
+     - about 41,500
+     - 47,630
+     - 31,253
+     -
+   * - synthesized cells
+     - about 77,000
+     - 109,095
+     - 79,155
+     - 80,297
+   * - placed cells, no taps or macros
+     - about 89,000
+     - 119,107
+     - 85,721
+     - 87,180
+
+An earlier trial synthesis of the whole RTL at 128 entries, outside the flow, gave 115,640 cells. At 128
+entries the design is 40% over the planned 85,000 placed cells and at the one-level limit. The scoreboard
+costs about 300 cells a row, and trial syntheses at 96 and 64 entries gave 108,071 and 96,248 cells.
+``SB_ENTRIES`` is therefore 32 (r02), and r03 adds the cells of the timing fixes at placement. The miss unit
+came out larger than estimated, at about 3.6 synthesized cells for each estimated register against about
+2.1 for the scoreboard, and no reduction of it has been tried.
 
 Floorplan
 ---------
@@ -397,15 +482,18 @@ Outline
 ~~~~~~~
 
 The die is an L. Its bounding box is W by H, and the notch, W/2 by H/2, is the top-right quarter, held by
-the root-port controller's hard macro. The first estimate gives the area:
+the root-port controller's hard macro. The first estimate gave the area:
 
 - cells 19,000 um2 plus macros 10,580 um2 is 29,580 um2
 - at 62% utilization the L is 29,580 / 0.62 = 47,700 um2, about 48,000 um2
 - the L is three quarters of the bounding box, so the box is 63,600 um2, near 253 x 253 um
-- the notch and each quarter are about 126.5 x 126.5 um (16,000 um2)
 
-This is an estimate. The outline, notch included, is fixed at RTL freeze from the measured cell area, and
-is not yet frozen.
+Until RTL freeze the outline is derived from the netlist in each run instead. The floorplan stage sums
+the cell area, with every register counted as its scan twin, and the macro area, sizes the L for 62%
+utilization and makes the bounding box square, with the half side rounded up to a multiple of 1.08 um so
+that the notch edges fall on the row and site grid. The core area is 1.08 um inside the die on every
+side. r01 gave a 274.32 um box at 128 entries, and r03 a 244.08 um box at 32 entries, so each quarter and
+the notch are 122.04 um square. The outline, notch included, is fixed at RTL freeze.
 
 Pins
 ~~~~
@@ -434,21 +522,25 @@ Pins
      - every ``ptw_`` port
      - M4, M6
      - 196
-   * - left, about H/4 from the bottom
-     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
+   * - left, at H/4, 1.08 um apart
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``, ``test_mode``
+     - M4
+     - 5
+   * - left, between H/4 + 8 um and H/2
+     - every ``axi_`` port, ``cfg_phase``, ``cfg_irq``
      - M4, M6
-     - 4
-   * - left, lower part
-     - every ``axi_`` port, ``cfg_phase``, ``cfg_irq``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - 114
+   * - left, below H/4 - 4 um
+     - ``scan_en``, ``scan_in``, ``scan_out``
      - M4, M6
-     - 148
+     - 33
 
-The 1,642 pins fit their edges with room. The densest edge is the bottom, 648 pins on 126.5 um over two
-layers, about 0.39 um a pin on each layer. ``core_clk`` and ``scan_clk`` enter at about H/4, the point of
-the outer boundary nearest to the farthest sinks. From (0, H/4) the farthest points of the L (the
-bottom-right corner, the right end of the notch's horizontal edge and the top end of its vertical edge)
-are all about W + H/4 = 316 um away (Manhattan), against 380 um from the middle of the left edge.
+The 1,642 pins fit their edges with room. The densest edge is the bottom, where the 648 ``xb_`` pins keep
+2 um from each end of the quarter's edge, 118 um at r03's outline, about 0.36 um a pin on each of the two
+layers. ``core_clk`` and ``scan_clk`` enter at H/4, the point of the outer boundary nearest to the
+farthest sinks. From (0, H/4) the farthest points of the L (the bottom-right corner, the right end of the
+notch's horizontal edge and the top end of its vertical edge) are all W + H/4 away (Manhattan), 305 um at
+r03's outline, against W + H/2 = 366 um from the middle of the left edge.
 
 Quarters and macros
 ~~~~~~~~~~~~~~~~~~~
@@ -474,29 +566,61 @@ the data on the horizontal inner edge, and the FIFO between them at the inner co
 it and the payload buffer beside it. Translated TLPs leave from the payload buffer straight down to the
 bottom edge.
 
-Every macro has its pin edge facing a logic channel. A macro sits flush with the core edge or at least
-14 um from it, and two macros either abut or are at least 14 um apart, so that no row is too short for
-taps. Pairs are formed by mirroring one macro (MY), so that their pin edges face one shared channel and
-their backs abut the next pair.
+The kit's macros have every signal pin on their left edge, and a macro mirrored about the vertical axis
+(MY) has them on its right. Every macro has its pin edge facing rows of logic. Two macros of a pair face
+each other across a 10 um pin channel, pairs stand back to back 4 um apart, and the two macros of a stack
+are 1.08 um apart. A macro stands flush with the core edge or at least 14 um from it. The flow places
+every macro on the site and row grid, rounding towards the lower left, and stops when the IOTLB leaves
+less than 14 um to the left core edge or the payload columns reach past the notch's vertical edge.
 
-- IOTLB: the four ways side by side, each way's tag macro over its data macro (84.0 um tall), flush with
-  the top edge, as two mirrored pairs (ways 0 and 1, ways 2 and 3), each pair around a channel that holds
-  its tag compares. With 14 um to the left edge and 14 um to the notch edge, the 126.5 um width leaves
-  126.5 - 28 - 4 x 16.72 = 31.6 um, or 15.8 um for each of the two channels. This is the tightest fit of
-  the floorplan.
-- Payload: eight columns, one per 64-bit slice, each bank 0 over bank 1 (67.2 um tall), as four mirrored
-  pairs with a 14 um channel each, the last column flush with the right edge. The width is
-  8 x 8.36 + 4 x 14 = 122.9 um of the 126.5 um quarter. Each column sits between its data pins above and
-  its egress pins below. The columns stand at least 20 um above the bottom edge for the egress registers
-  and queue, which leaves about 39 um below the notch edge for the FIFO.
-- Miss parking: the two macros stacked (56 um), flush with the left edge just below H/2, mirrored so that
-  their pins face the miss unit and the scoreboard. No left-edge pin is placed beside them.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - setting (flow/settings.tcl)
+     - value
+     - use
+   * - ``iotlb_channel``
+     - 10 um
+     - between the two ways of an IOTLB pair
+   * - ``payload_channel``
+     - 10 um
+     - between the two columns of a payload pair
+   * - ``macro_back_gap``
+     - 4 um
+     - between the backs of two pairs
+   * - ``stack_gap``
+     - 1.08 um
+     - between the macros of a stack
+   * - ``macro_edge_gap``
+     - 14 um
+     - least distance from a core edge, unless flush
+   * - ``macro_halo``
+     - 2 um
+     - placement halo around every macro
+
+- IOTLB: the four ways side by side in the top-left quarter, each way's tag macro over its data macro
+  (85.08 um tall), with the tags flush with the top core edge. The order is way 0 (MY), a channel, way 1,
+  a back gap, way 2 (MY), a channel and way 3, so that each pair's pins face the channel that holds its
+  tag compares. The block is 4 x 16.72 + 2 x 10 + 4 = 90.88 um wide and is centred across the quarter.
+  At r03's outline it keeps 15.0 um to the left core edge and 14.0 um to the notch's core edge. This is
+  the tightest fit of the floorplan. r02 narrowed the channels to 10 um when the 32-entry outline left
+  12.5 um with 12 um channels.
+- Payload: eight columns, one per 64-bit slice, each bank 0 over bank 1 (68.28 um tall). Even slices are
+  mirrored (MY) and face the next odd slice across a channel, so the columns form four pairs with back
+  gaps between them. Slice 7 stands flush with the right core edge, its back to it. The block is
+  8 x 8.36 + 4 x 10 + 3 x 4 = 118.88 um wide and set against the right core edge. It is centred in the
+  height of the bottom half, about 26 um above the bottom core edge for the egress registers and queue
+  and 26 um below the notch's core edge for the FIFO at r03's outline. Each column sits between its data
+  pins above and its egress pins below.
+- Miss parking: the two macros stacked (57.08 um) and both mirrored (MY), so that their pins face the
+  scoreboard. They stand 14 um from the left core edge, centred on H/4 beside the clock entry.
 
 Keep-outs
 ~~~~~~~~~
 
 - The notch has no rows, no cells, no power grid and no signal routing.
-- Every macro has a placement halo of 2 um, except where it abuts another macro.
+- Every macro has a placement halo of 2 um, so the back gaps and stack gaps hold no cells.
 - Signals are routed on M1 to M7. M8 and M9 carry power only.
 
 Power grid
@@ -548,8 +672,9 @@ Clock trees
 Hold uncertainty is 8 ps for every clock.
 
 The core tree is the largest and spans the whole L from a root mux beside the ``core_clk`` pin, with its
-trunk on M7. Its insertion budget is about 105 ps for the port buffer and root mux, 145 ps for the 316 um
-trunk and 110 ps for the last two levels, 360 ps in all, 20 ps under the 380 ps target.
+trunk on M7. Its insertion budget is about 105 ps for the port buffer and root mux, 145 ps for a trunk of
+316 um on the estimated outline (305 um at r03's) and 110 ps for the last two levels, 360 ps in all, 20 ps
+under the 380 ps target.
 
 The cfg registers hang below the cfg clock gate as a gated branch of the same tree and are balanced with
 the core registers. Their insertion delay is the core tree's 360 ps, 90 ps under the 450 ps target.
@@ -569,8 +694,8 @@ Scan
 ----
 
 Every functional register except the synchronizer first stages is replaced by a scan register after the
-floorplan and stitched by location into 16 chains after global placement. At about 41,500 registers a
-chain is about 2,600 registers long, which takes about 13 us to load at 200 MHz. A chain that passes from
+floorplan and stitched by location into 16 chains after global placement. At the 31,253 registers of r02
+a chain is about 1,950 registers long, which takes about 10 us to load at 200 MHz. A chain that passes from
 one functional clock (core, cfg or pcie) to another gets a lockup latch at the change, transparent while
 the launching clock is low. No chain ends on a synchronizer's first stage. The scan ports are on the lower
 part of the left edge.
@@ -578,8 +703,8 @@ part of the left edge.
 Verification
 ------------
 
-The specification comes first, then the reference model (tb/p2p_ref_model.sv), then two Murphi models and
-the RTL. The self-checking testbench is written from the specification by someone other than the RTL's
+The specification comes first, then the reference model (in tb/p2p_tb_pkg.sv), then two Murphi models
+and the RTL. The self-checking testbench is written from the specification by someone other than the RTL's
 author and checks every transfer on ``xb_``, ``ptw_`` and ``axi_`` against the reference model.
 
 Models
@@ -593,7 +718,9 @@ Models
   tables and only the stalls and bypasses stated in this plan.
 
 Both check ownership, data, order and deadlock at the smallest sizes at which requests collide. What each
-model leaves out, and what it found, is recorded in runs/ with its run.
+model leaves out, and what it found, is recorded in the protocol models document. The three rules found
+by the pipeline model are the merge bypass, the hold on a matched walk and the dependency bypass (see
+Pipeline).
 
 Testbench runs
 ~~~~~~~~~~~~~~
@@ -648,7 +775,8 @@ Testbench runs
 ``line_rate_pct`` counts egress beats per 100 pcie_clk cycles with ``rp_valid`` and ``xb_ready`` always
 high, all hits, after warm-up. ``core_rate_pct`` counts egress beats per 100 core_clk cycles. Both must
 reach 99. ``hit_latency_cycles`` is measured port to port and includes the ingress registers and
-synchronizers; the nine-cycle bound from the FIFO read is held by an assertion in the RTL.
+synchronizers, and the nine-cycle bound from the FIFO read is held by an assertion in the RTL. On the
+RTL of commit 8bb8b16 it is 12 core cycles in ``+test=workload`` and 12 to 13 in ``+test=latency``.
 
 Other checks are a four-state simulation in which no control output is unknown after reset, a scan shift
 simulation through every chain, and the RTL assertion of the hit latency. The status of each run is kept in
