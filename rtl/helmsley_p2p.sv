@@ -1,7 +1,7 @@
 module helmsley_p2p
   import p2p_pkg::*;
 #(
-  parameter int SB_ENTRIES = 32
+  parameter int SB_ENTRIES = 64
 ) (
   input  logic              core_clk,
   input  logic              pcie_clk,

@@ -57,12 +57,14 @@ module p2p_counters
   // counters
   // Each counter sits behind its own clock gate, opened by its event or by reset, so the
   // reset and the increment share one and-gate per bit instead of a hold mux.
-  // Each counter is four 16-bit parts, and a part counts when the parts below it are all ones. The
-  // lowest part changes at every event, so its flag is registered a cycle ahead, and the flags of
-  // the others are read from their values. No carry then runs further than 16 bits in one cycle.
+  // Each counter is four 16-bit parts, and a part counts when the parts below it are all ones. Each
+  // all-ones flag is registered with the count it describes, so no carry runs further than 16 bits
+  // in one cycle.
   for (genvar k = 0; k < NCNT; k++) begin : g_counter
     logic [CNT_W-1:0] count_q;
     logic             low_full_q;
+    logic             middle_full_q;
+    logic             high_full_q;
     logic [3:0]       carry;
 
     p2p_clock_gate u_gate (
@@ -74,13 +76,15 @@ module p2p_counters
 
     assign carry[0] = 1'b1;
     assign carry[1] = low_full_q;
-    assign carry[2] = low_full_q && (&count_q[31:16]);
-    assign carry[3] = low_full_q && (&count_q[47:16]);
+    assign carry[2] = low_full_q && middle_full_q;
+    assign carry[3] = low_full_q && middle_full_q && high_full_q;
 
     always_ff @(posedge counter_clk[k]) begin
       if (rst) begin
         count_q <= '0;
         low_full_q <= 1'b0;
+        middle_full_q <= 1'b0;
+        high_full_q <= 1'b0;
       end else begin
         for (int part = 0; part < 4; part++) begin
           if (carry[part]) begin
@@ -88,6 +92,8 @@ module p2p_counters
           end
         end
         low_full_q <= (count_q[15:0] == 16'hFFFE);
+        middle_full_q <= carry[1] ? (count_q[31:16] == 16'hFFFE) : (count_q[31:16] == 16'hFFFF);
+        high_full_q <= carry[2] ? (count_q[47:32] == 16'hFFFE) : (count_q[47:32] == 16'hFFFF);
       end
     end
 

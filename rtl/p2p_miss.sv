@@ -74,7 +74,8 @@ module p2p_miss
   localparam int N = NWALK;
   localparam int KEY_W = SLOT_W + PAGE_W;
   localparam int ANSWER_W = 1 + 2 + PAGE_W;
-  localparam int PICK_W = ANSWER_W + 2 * PARK_W;
+  localparam int DRAIN_CYCLES = 5;
+  localparam int GROUP = 8;
 
   typedef enum logic [1:0] {
     W_FREE,
@@ -87,10 +88,8 @@ module p2p_miss
   walk_state_t         state [N];
   logic [N-1:0]        stale;
   logic [N-1:0]        nonempty;
-  logic [2:0]          drain [N];
   logic [N-1:0]        revert_pending;
   logic [KEY_W-1:0]    key [N];
-  logic [RID_W-1:0]    rid [N];
   logic [ANSWER_W-1:0] answer [N];
   logic [PARK_W-1:0]   head [N];
   logic [PARK_W-1:0]   tail [N];
@@ -99,14 +98,27 @@ module p2p_miss
   logic [N-1:0]        head_gclk;
   logic [N-1:0]        tail_gclk;
 
+  // requester id of the latest walk of each slot
+  logic [RID_W-1:0]    slot_rid [NSLOT];
+  logic [NSLOT-1:0]    slot_rid_gclk;
+
   logic [N-1:0]        free_vec;
   logic [N-1:0]        need_vec;
   logic [N-1:0]        out_vec;
   logic [N-1:0]        done_vec;
   logic [N-1:0]        drained;
 
+  // answers of the last cycles, in place of a drain counter per entry
+  logic [DRAIN_CYCLES-1:0] recent_valid;
+  logic [WALK_W-1:0]   recent_id [DRAIN_CYCLES];
+
   // parking slots
   logic [NPARK-1:0]    park_free;
+  logic [NPARK-1:0]    park_pick;
+  logic                park_refill;
+  logic                park_held;
+  logic [PARK_W-1:0]   park_slot;
+  logic [NPARK-1:0]    park_slot_row;
   logic [PARK_W-1:0]   park_next [NPARK];
   logic [SB_IDX_W-1:0] park_sb [NPARK];
   logic [NPARK-1:0]    next_gclk;
@@ -128,8 +140,6 @@ module p2p_miss
   logic [N-1:0]        target;
   logic                target_nonempty;
   logic [PARK_W-1:0]   target_tail;
-  logic [NPARK-1:0]    park_onehot;
-  logic [PARK_W-1:0]   park_slot;
   logic                link;
   logic [NPARK-1:0]    link_row;
   logic [N-1:0]        s4_block;
@@ -138,11 +148,13 @@ module p2p_miss
   // replay
   logic [N-1:0]        pick_q;
   logic                pop;
-  logic [PICK_W-1:0]   pick_word;
+  logic [ANSWER_W-1:0] pick_answer;
   logic [PARK_W-1:0]   pop_head;
   logic [PARK_W-1:0]   pop_tail;
   logic                pop_last;
   logic [PARK_W-1:0]   pop_next;
+  logic [PARK_W-1:0]   popped_slot;
+  logic [NPARK-1:0]    popped_row;
   logic                target_pop_last;
   logic [N-1:0]        head_from_park;
   logic [N-1:0]        head_from_pop;
@@ -161,12 +173,16 @@ module p2p_miss
   logic                req_load_walk;
   logic                req_load_flush;
   logic                req_gclk;
-  logic [PTW_W-1:0]    req_word;
-  logic [N-1:0]        need_onehot;
+  logic [N-1:0]        need_pick;
   logic [N-1:0]        read_onehot;
   logic [KEY_W-1:0]    read_key;
   logic [RID_W-1:0]    read_rid;
+  logic [1:0]          req_kind;
+  logic [WALK_W-1:0]   req_id;
+  logic [KEY_W-1:0]    req_key;
+  logic [RID_W-1:0]    req_rid;
 
+  logic                rsp_take;
   logic                rsp_q_valid;
   logic                rsp_q_after_flush;
   logic [PTW_W-1:0]    rsp_q;
@@ -185,13 +201,27 @@ module p2p_miss
   logic [N-1:0]        revert_onehot;
   logic                revert_now;
 
+  // lowest set bit, by groups of eight
   function automatic logic [N-1:0] first_one(input logic [N-1:0] request_bits);
-    logic [N-1:0] below;
-    below = request_bits << 1;
-    for (int d = 1; d < N; d = d * 2) begin
-      below = below | (below << d);
+    logic [N/GROUP-1:0] group_any;
+    logic [N/GROUP-1:0] group_below;
+    logic [N-1:0]       result;
+    logic               lower;
+    for (int g = 0; g < N / GROUP; g++) begin
+      group_any[g] = |request_bits[GROUP*g +: GROUP];
     end
-    return request_bits & ~below;
+    group_below[0] = 1'b0;
+    for (int g = 1; g < N / GROUP; g++) begin
+      group_below[g] = group_below[g-1] | group_any[g-1];
+    end
+    for (int i = 0; i < N; i++) begin
+      lower = group_below[i/GROUP];
+      for (int j = GROUP * (i / GROUP); j < i; j++) begin
+        lower = lower | request_bits[j];
+      end
+      result[i] = request_bits[i] && !lower;
+    end
+    return result;
   endfunction
 
   function automatic logic [WALK_W-1:0] encode(input logic [N-1:0] onehot);
@@ -221,7 +251,6 @@ module p2p_miss
       need_vec[i] = (state[i] == W_NEED);
       out_vec[i] = (state[i] == W_OUT);
       done_vec[i] = (state[i] == W_DONE);
-      drained[i] = (drain[i] == 3'd0);
     end
   end
 
@@ -260,8 +289,6 @@ module p2p_miss
   assign s5_walk_id = encode(target);
   assign s5_walk_done = merge && ((cam_q & done_vec) != '0);
   assign target_nonempty = merge && ((cam_q & nonempty) != '0);
-  assign park_onehot = first_one(park_free);
-  assign park_slot = encode(park_onehot);
   assign s5_block = {N{s5_miss}} & cam_q;
 
   always_comb begin
@@ -285,19 +312,29 @@ module p2p_miss
 
   assign pop = ((pick_q & done_vec & nonempty) != '0) && !replay_hold;
 
+  // answer and list ends of the pick, read by separate trees
   always_comb begin
-    logic [PICK_W-1:0] pick_tree [2*N];
+    logic [ANSWER_W-1:0] answer_tree [2*N];
     for (int i = 0; i < N; i++) begin
-      pick_tree[N+i] = {PICK_W{pick_q[i]}} & {answer[i], head[i], tail[i]};
+      answer_tree[N+i] = {ANSWER_W{pick_q[i]}} & answer[i];
     end
     for (int k = N - 1; k >= 1; k--) begin
-      pick_tree[k] = pick_tree[2*k] | pick_tree[2*k+1];
+      answer_tree[k] = answer_tree[2*k] | answer_tree[2*k+1];
     end
-    pick_word = pick_tree[1];
+    pick_answer = answer_tree[1];
   end
 
-  assign pop_head = pick_word[PARK_W +: PARK_W];
-  assign pop_tail = pick_word[PARK_W-1:0];
+  always_comb begin
+    logic [2*PARK_W-1:0] list_tree [2*N];
+    for (int i = 0; i < N; i++) begin
+      list_tree[N+i] = {2*PARK_W{pick_q[i]}} & {head[i], tail[i]};
+    end
+    for (int k = N - 1; k >= 1; k--) begin
+      list_tree[k] = list_tree[2*k] | list_tree[2*k+1];
+    end
+    {pop_head, pop_tail} = list_tree[1];
+  end
+
   assign pop_last = (pop_head == pop_tail);
   assign pop_next = park_next[pop_head];
   assign target_pop_last = pop && pop_last && ((pick_q & target) != '0);
@@ -325,10 +362,20 @@ module p2p_miss
   end
 
   always_ff @(posedge clk) begin
-    rpl_sb_idx <= park_sb[pop_head];
-    rpl_walk_fault <= pick_word[PICK_W-1];
-    rpl_perm <= pick_word[PICK_W-2 -: 2];
-    rpl_pa_page <= pick_word[2*PARK_W +: PAGE_W];
+    popped_slot <= pop_head;
+    rpl_walk_fault <= pick_answer[ANSWER_W-1];
+    rpl_perm <= pick_answer[ANSWER_W-2 -: 2];
+    rpl_pa_page <= pick_answer[PAGE_W-1:0];
+  end
+
+  // the popped slot keeps its row until it is free again, so its index is read a cycle late
+  assign popped_row = decode(popped_slot);
+
+  always_comb begin
+    rpl_sb_idx = '0;
+    for (int p = 0; p < NPARK; p++) begin
+      rpl_sb_idx = rpl_sb_idx | ({SB_IDX_W{popped_row[p]}} & park_sb[p]);
+    end
   end
 
   assign rpl_hdr = {park_high, park_low};
@@ -354,15 +401,33 @@ module p2p_miss
     .rdata (park_low)
   );
 
-  // parking slot rows
+  // parking slot held ahead
+  // The map leaves out the held slot, and a replayed slot returns to it a cycle after the pop. The
+  // credits in s1 leave a second free slot whenever two misses follow each other.
+  assign park_refill = s5_miss || !park_held;
+  assign park_pick = first_one(park_free);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       park_free <= '1;
+      park_held <= 1'b0;
     end else begin
-      park_free <= (park_free & ~({NPARK{s5_miss}} & park_onehot)) | ({NPARK{pop}} & decode(pop_head));
+      park_free <= (park_free & ~({NPARK{park_refill}} & park_pick)) | ({NPARK{rpl_valid}} & popped_row);
+      if (park_refill) begin
+        park_held <= (park_free != '0);
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (park_refill) begin
+      park_slot <= encode(park_pick);
+    end
+  end
+
+  assign park_slot_row = decode(park_slot);
+
+  // parking slot rows
   for (genvar p = 0; p < NPARK; p++) begin : g_park
     p2p_clock_gate u_next_gate (
       .clk  (clk),
@@ -373,7 +438,7 @@ module p2p_miss
 
     p2p_clock_gate u_sb_gate (
       .clk  (clk),
-      .en   (s5_miss && park_onehot[p]),
+      .en   (s5_miss && park_slot_row[p]),
       .te   (scan_en),
       .gclk (sb_gclk[p])
     );
@@ -394,53 +459,57 @@ module p2p_miss
   end
 
   // walker request, one walk at a time from the lowest waiting entry
-  // The entry is picked a cycle ahead, so that the key read behind it starts at a register. A pick
-  // stays valid, because a waiting entry leaves that state only by its own request and the request
-  // register is full in the cycle after a load.
+  // The entry is picked a cycle ahead into the key read select, so that the key read behind it starts
+  // at a register. A pick stays valid, because a waiting entry leaves that state only by its own
+  // request and the request register is full in the cycle after a load. A taken answer owns the read
+  // select in the next cycle, and no request loads then.
+  assign need_pick = first_one(need_vec);
+  assign rsp_take = ptw_rsp_valid && ptw_rsp_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      need_onehot <= '0;
+      read_onehot <= '0;
     end else begin
-      need_onehot <= first_one(need_vec);
+      read_onehot <= rsp_take ? decode(ptw_rsp[PTW_ID_HI:PTW_ID_LO]) : need_pick;
     end
   end
 
   // the valid register leaves reset a cycle before the rest, so nothing loads while rst holds
   assign req_load_flush = !rst && !ptw_req_valid && flush_pending;
-  assign req_load_walk = !rst && !ptw_req_valid && !flush_pending && !dropping && !rsp_q_valid && ((need_onehot & need_vec) != '0);
+  assign req_load_walk = !rst && !ptw_req_valid && !flush_pending && !dropping && !rsp_q_valid && ((read_onehot & need_vec) != '0);
 
   // one read port on the keys, shared by fills and requests
-  assign rsp_id = rsp_q[PTW_ID_HI:PTW_ID_LO];
-  assign rsp_onehot = decode(rsp_id);
-  assign read_onehot = rsp_q_valid ? rsp_onehot : need_onehot;
-
   always_comb begin
     logic [KEY_W-1:0] key_tree [2*N];
-    logic [RID_W-1:0] rid_tree [2*N];
     for (int i = 0; i < N; i++) begin
       key_tree[N+i] = {KEY_W{read_onehot[i]}} & key[i];
-      rid_tree[N+i] = {RID_W{need_onehot[i]}} & rid[i];
     end
     for (int k = N - 1; k >= 1; k--) begin
       key_tree[k] = key_tree[2*k] | key_tree[2*k+1];
-      rid_tree[k] = rid_tree[2*k] | rid_tree[2*k+1];
     end
     read_key = key_tree[1];
-    read_rid = rid_tree[1];
   end
 
-  always_comb begin
-    req_word = '0;
-    if (req_load_flush) begin
-      req_word[PTW_KIND_HI:PTW_KIND_LO] = PTW_KIND_FLUSH;
-    end else begin
-      req_word[PTW_KIND_HI:PTW_KIND_LO] = PTW_KIND_WALK;
-      req_word[PTW_ID_HI:PTW_ID_LO] = encode(need_onehot);
-      req_word[PTW_REQ_SLOT_HI:PTW_REQ_SLOT_LO] = read_key[KEY_W-1 -: SLOT_W];
-      req_word[PTW_REQ_RID_HI:PTW_REQ_RID_LO] = read_rid;
-      req_word[PTW_PAGE_HI:PTW_PAGE_LO] = read_key[PAGE_W-1:0];
+  // A slot stands for one requester id while it has traffic, so the id is kept per slot and not per
+  // walk. It is written by every walk allocated for the slot.
+  for (genvar s = 0; s < NSLOT; s++) begin : g_slot
+    p2p_clock_gate u_rid_gate (
+      .clk  (clk),
+      .en   (alloc && (s5_slot == SLOT_W'(s))),
+      .te   (scan_en),
+      .gclk (slot_rid_gclk[s])
+    );
+
+    logic [RID_W-1:0] rid_row;
+
+    always_ff @(posedge slot_rid_gclk[s]) begin
+      rid_row <= s5_rid;
     end
+
+    assign slot_rid[s] = rid_row;
   end
+
+  assign read_rid = slot_rid[read_key[KEY_W-1 -: SLOT_W]];
 
   p2p_clock_gate u_req_gate (
     .clk  (clk),
@@ -450,7 +519,19 @@ module p2p_miss
   );
 
   always_ff @(posedge req_gclk) begin
-    ptw_req <= req_word;
+    req_kind <= req_load_flush ? PTW_KIND_FLUSH : PTW_KIND_WALK;
+    req_id <= req_load_flush ? '0 : encode(read_onehot);
+    req_key <= req_load_flush ? '0 : read_key;
+    req_rid <= req_load_flush ? '0 : read_rid;
+  end
+
+  always_comb begin
+    ptw_req = '0;
+    ptw_req[PTW_KIND_HI:PTW_KIND_LO] = req_kind;
+    ptw_req[PTW_ID_HI:PTW_ID_LO] = req_id;
+    ptw_req[PTW_REQ_SLOT_HI:PTW_REQ_SLOT_LO] = req_key[KEY_W-1 -: SLOT_W];
+    ptw_req[PTW_REQ_RID_HI:PTW_REQ_RID_LO] = req_rid;
+    ptw_req[PTW_PAGE_HI:PTW_PAGE_LO] = req_key[PAGE_W-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -495,7 +576,7 @@ module p2p_miss
     if (rst) begin
       rsp_q_valid <= 1'b0;
     end else begin
-      rsp_q_valid <= ptw_rsp_valid && ptw_rsp_ready;
+      rsp_q_valid <= rsp_take;
     end
   end
 
@@ -505,6 +586,8 @@ module p2p_miss
     rsp_q_after_flush <= flush_accepted;
   end
 
+  assign rsp_id = rsp_q[PTW_ID_HI:PTW_ID_LO];
+  assign rsp_onehot = read_onehot;
   assign rsp_is_walk = (rsp_q[PTW_KIND_HI:PTW_KIND_LO] == PTW_KIND_WALK);
   assign rsp_is_flush = (rsp_q[PTW_KIND_HI:PTW_KIND_LO] == PTW_KIND_FLUSH);
   assign rsp_ok = (rsp_q[PTW_RSP_STATUS_HI:PTW_RSP_STATUS_LO] == PTW_STATUS_OK);
@@ -537,6 +620,31 @@ module p2p_miss
     fill_page <= read_key[PAGE_W-1:0];
     fill_pa_page <= rsp_q[PTW_PAGE_HI:PTW_PAGE_LO];
     fill_perm <= {rsp_q[PTW_RSP_PERM_WRITE], rsp_q[PTW_RSP_PERM_READ]};
+  end
+
+  // misses already past the lookup may still merge after the fill
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[DRAIN_CYCLES-2:0], answer_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_id[0] <= rsp_id;
+    for (int k = 1; k < DRAIN_CYCLES; k++) begin
+      recent_id[k] <= recent_id[k-1];
+    end
+  end
+
+  always_comb begin
+    logic [N-1:0] recent;
+    recent = '0;
+    for (int k = 0; k < DRAIN_CYCLES; k++) begin
+      recent = recent | ({N{recent_valid[k]}} & decode(recent_id[k]));
+    end
+    drained = ~recent;
   end
 
   // walk id broadcast, answers first, then reverts of an invalidation
@@ -630,14 +738,12 @@ module p2p_miss
     );
 
     logic [KEY_W-1:0]    key_row;
-    logic [RID_W-1:0]    rid_row;
     logic [ANSWER_W-1:0] answer_word;
     logic [PARK_W-1:0]   head_row;
     logic [PARK_W-1:0]   tail_row;
 
     always_ff @(posedge key_gclk[i]) begin
       key_row <= {s5_slot, s5_iova_page};
-      rid_row <= s5_rid;
     end
 
     always_ff @(posedge answer_gclk[i]) begin
@@ -653,7 +759,6 @@ module p2p_miss
     end
 
     assign key[i] = key_row;
-    assign rid[i] = rid_row;
     assign answer[i] = answer_word;
     assign head[i] = head_row;
     assign tail[i] = tail_row;
@@ -677,7 +782,7 @@ module p2p_miss
         state[i] <= W_NEED;
       end else if (inv_match[i] && done_vec[i]) begin
         stale[i] <= 1'b1;
-      end else if (req_load_walk && need_onehot[i]) begin
+      end else if (req_load_walk && read_onehot[i]) begin
         state[i] <= W_OUT;
       end
     end
@@ -692,17 +797,6 @@ module p2p_miss
       end
     end
 
-    // misses already past the lookup may still merge after the fill
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        drain[i] <= 3'd0;
-      end else if (answer_row[i]) begin
-        drain[i] <= 3'd5;
-      end else if (!drained[i]) begin
-        drain[i] <= drain[i] - 3'd1;
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (rst) begin
         revert_pending[i] <= 1'b0;
@@ -711,6 +805,16 @@ module p2p_miss
       end else if (revert_now && revert_onehot[i]) begin
         revert_pending[i] <= 1'b0;
       end
+    end
+  end
+
+  // checks
+  // A done walk with no header left must have drained before the mark, because replays stop when the
+  // drain of the command starts.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!s5_miss || park_held);
+      assert ((inv_match & done_vec & ~nonempty) == '0);
     end
   end
 

@@ -47,6 +47,15 @@ macro area that the placement stage reports.
      -
      -
      - 28,223
+   * - r04 64 entries
+     - see r04 record
+     - detailed placement
+     - -21.6
+     - -34.4
+     - -6.7
+     -
+     -
+     - 30,378
 
 Records
 -------
@@ -57,3 +66,4 @@ Records
    r01_trial_sb128
    r02_sb32
    r03_placed_timing
+   r04_sb64

@@ -111,8 +111,14 @@ module counters_tb;
 
     // carry into the upper word
     force dut.g_counter[3].count_q = 64'h0000_0000_FFFF_FFFE;
+    force dut.g_counter[3].low_full_q = 1'b0;
+    force dut.g_counter[3].middle_full_q = 1'b1;
+    force dut.g_counter[3].high_full_q = 1'b0;
     @(negedge clk);
     release dut.g_counter[3].count_q;
+    release dut.g_counter[3].low_full_q;
+    release dut.g_counter[3].middle_full_q;
+    release dut.g_counter[3].high_full_q;
     expected[3] = 64'h0000_0000_FFFF_FFFE;
     repeat (3) begin
       @(negedge clk);
