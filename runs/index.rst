@@ -48,7 +48,7 @@ macro area that the placement stage reports.
      -
      - 28,223
    * - r04 64 entries
-     - see r04 record
+     - 55c40d0
      - detailed placement
      - -21.6
      - -34.4
