@@ -11,3 +11,6 @@ SYNTH_RUN ?= $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN ?= $(PNR_TOOL) -exit
 
 endif
+
+# simulator, run from the project's root; file lists, top and plusargs follow
+SIM_RUN ?= poppy sim --threads 4 -nospecify
