@@ -1,5 +1,6 @@
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/helmsley_p2p.toml
 SIGNOFF_CORES ?= 4

@@ -381,9 +381,6 @@ module p2p_egress
   always_ff @(posedge x_gclk) begin
     xb_hdr <= m_hdr;
     xb_port <= m_port;
-    xb_sop <= m_sop;
-    xb_eop <= m_eop;
-    xb_abort <= m_abort;
     xb_data <= {DATA_W{!m_zero}} & rd_data;
     x_last <= m_last;
     xb_entry <= m_idx;
@@ -394,6 +391,19 @@ module p2p_egress
       xb_valid <= 1'b0;
     end else begin
       xb_valid <= x_load || (xb_valid && !xb_ready);
+    end
+  end
+
+  // beat markers are reset with valid, so that none is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst_hs) begin
+      xb_sop <= 1'b0;
+      xb_eop <= 1'b0;
+      xb_abort <= 1'b0;
+    end else if (x_load) begin
+      xb_sop <= m_sop;
+      xb_eop <= m_eop;
+      xb_abort <= m_abort;
     end
   end
 
