@@ -65,3 +65,75 @@ check-floorplan: $(FLOW_BUILD)/9_detail_place.odb
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad_case.log 2>&1; then \
 		echo "check_floorplan passed tests/cases/floorplan_signal_m9.tcl"; exit 1; \
 	else grep "FAIL routing_layers" $(FLOW_BUILD)/logs/check_bad_case.log; fi
+
+# clock tree, routing and finish
+SHIFT_SDC ?= constraints/shift.sdc
+REPAIR_CORNERS ?= slow fast
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach name,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(name).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no layout for its fake memories, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY ?= fake.*
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_BUILD)/10_cts.odb
+route: $(FLOW_BUILD)/12_detail_route.odb
+final: $(FLOW_BUILD)/13_final.odb
+gds: $(FLOW_BUILD)/final/final.gds $(FLOW_BUILD)/routed.png
+
+run_layout = $(FLOW_ENV) $(2) $(PNR_RUN) $(1) > $(FLOW_BUILD)/logs/$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(3).log; exit 1; }
+route_stamp = $(call stamp,$(FLOW_BUILD)/stamps/$(1) $(2) $(FLOW_COMMON) $(SHIFT_SDC),$(OUTLINE) $(REPAIR_CORNERS))
+
+# The tree is built in shift, where scan_clk reaches all three trees. After the tree, timing is repaired in
+# func and then, for hold alone, in shift. On the global routes shift comes first, because the func session
+# alone sees the setup paths that shift's hold buffers can slow.
+$(FLOW_BUILD)/stamps/10_cts: $(FLOW_BUILD)/9_detail_place.odb FORCE
+	$(call route_stamp,9_detail_place,flow/cts.tcl flow/cts_repair.tcl)
+
+$(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/10_cts
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(call run_layout,flow/cts.tcl,FLOW_SDC=$(SHIFT_SDC),10_cts_tree)
+	$(call run_layout,flow/cts_repair.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_INPUT_DB=10_cts_tree FLOW_OUTPUT_DB=10_cts_func,10_cts_func)
+	$(call run_layout,flow/cts_repair.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=10_cts_func FLOW_OUTPUT_DB=10_cts,10_cts)
+
+$(FLOW_BUILD)/stamps/11_global_route: $(FLOW_BUILD)/10_cts.odb FORCE
+	$(call route_stamp,10_cts,flow/global_route.tcl)
+
+$(FLOW_BUILD)/11_global_route.odb: $(FLOW_BUILD)/stamps/11_global_route
+	$(call run_layout,flow/global_route.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=10_cts FLOW_OUTPUT_DB=11_global_route_shift,11_global_route_shift)
+	$(call run_layout,flow/global_route.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_INPUT_DB=11_global_route_shift FLOW_OUTPUT_DB=11_global_route,11_global_route)
+
+# The routed design is repaired for hold once more on extracted wires, in func and then in shift.
+$(FLOW_BUILD)/stamps/12_detail_route: $(FLOW_BUILD)/11_global_route.odb FORCE
+	$(call route_stamp,11_global_route,flow/detail_route.tcl flow/route_hold.tcl)
+
+$(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
+	$(call run_layout,flow/detail_route.tcl,FLOW_OUTPUT_DB=12_detail_route_wires,12_detail_route_wires)
+	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_INPUT_DB=12_detail_route_wires FLOW_OUTPUT_DB=12_detail_route_func,12_detail_route_func)
+	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=12_detail_route_func FLOW_OUTPUT_DB=12_detail_route,12_detail_route)
+
+# Fill and the final files, then timing on extracted wires for each mode and corner in a session of its own,
+# as sign-off reads it.
+$(FLOW_BUILD)/stamps/13_final: $(FLOW_BUILD)/12_detail_route.odb FORCE
+	$(call route_stamp,12_detail_route,flow/finish.tcl flow/final_report.tcl)
+
+$(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
+	$(call run_layout,flow/finish.tcl,,13_final)
+	$(foreach corner,$(REPAIR_CORNERS),$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),\
+		$(call run_layout,flow/final_report.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(sdc),13_final_$(notdir $(basename $(sdc)))_$(corner));))
+
+$(FLOW_BUILD)/final/final.def: $(FLOW_BUILD)/13_final.odb
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/13_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/final/final.def --top helmsley_p2p \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/13_final.odb flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
+		$(OPENROAD) -exit -no_init flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1

@@ -4,7 +4,14 @@ set_thread_count $threads
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    define_corners {*}$::env(FLOW_CORNERS)
+    foreach corner $::env(FLOW_CORNERS) {
+        foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+}
 set_dont_use $dont_use_cells
 
 if {[info exists input_db]} {

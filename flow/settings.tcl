@@ -64,3 +64,41 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.70
+
+# clock tree
+# Tree wires are estimated on M5, whose resistance the platform's default overstates by more than twice.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_root_ports {core_clk pcie_clk}
+set clock_root_master AO22*
+set scan_clock_port scan_clk
+
+# corners
+# Hold is repaired at the fast corner as well, where the macros' 50 ps of hold binds. The first file of
+# each group is the one that the platform lists.
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend fast_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+    }
+}
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 5
+
+# global route
+# A quarter off every layer left four edges over capacity in the egress rows under the payload columns.
+set routing_adjustment 0.2
+
+# detailed route
+set route_threads 4
+# distance by which the M5 blockage over a macro's pin column reaches past the pins, in microns
+set pin_column_bloat 0.1
+# hold in hand after the repair of the routed design, in ps
+set routed_hold_margin 3
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

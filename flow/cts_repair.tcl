@@ -1,0 +1,40 @@
+set input_db $::env(FLOW_INPUT_DB)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_wns -digits 1
+report_tns -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Shift is repaired for hold alone. Hold is repaired only at the ends that miss, because the scan paths
+# between neighbours meet it narrowly by the thousand, and padding them took 10,000 buffers.
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+check_placement
+global_connect
+save_stage $::env(FLOW_OUTPUT_DB)
+
+# reports
+estimate_parasitics -placement
+set report $build/reports/cts_${mode}_timing.rpt
+report_clock_skew -digits 1 > $report
+report_clock_latency -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+report_design_area > $build/reports/cts_${mode}_area.rpt
+report_cell_usage >> $build/reports/cts_${mode}_area.rpt

@@ -1,0 +1,18 @@
+set input_db 13_final
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set mode [file rootname [file tail $::env(FLOW_SDC)]]
+set report $build/reports/final_${mode}_$::env(FLOW_CORNERS)_timing.rpt
+report_clock_skew -digits 1 > $report
+report_clock_latency -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+report_design_area > $build/reports/final_area.rpt
+report_cell_usage >> $build/reports/final_area.rpt

@@ -1,0 +1,24 @@
+set input_db $::env(FLOW_INPUT_DB)
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+# hold on extracted wires
+# Estimates on the global routes read some paths up to 16 ps kinder than extraction does, so hold is repaired
+# once more on the routed design, in func and then in shift. The repair routes its own changes.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+# Only the ends that miss are repaired, because in shift an end that meets hold can lie on a setup path of func.
+repair_routed_timing -skip_design -hold_margin $routed_hold_margin -hold_args -hold_missed_only \
+    -extract_args [list -ext_model_file $rules]
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+detailed_route -check_only -output_drc $build/reports/route_drc_check.rpt
+# ASAP7 has no antenna rules, so the check is expected to find nothing.
+set antennas [check_antennas -report_file $build/reports/antenna.rpt]
+puts "antenna violations $antennas"
+save_stage $::env(FLOW_OUTPUT_DB)
