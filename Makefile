@@ -7,19 +7,20 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 
-.PHONY: ci function early signoff-lock
+.PHONY: ci function early signoff-lock check-route signoff
 
 # checks of every landing
-# The bench, the floorplan and scan targets and the early constraint check. Each step stops the run on a failure.
-ci: function place check-floorplan early
-	@echo "ci: function, place, check-floorplan and early passed"
+# The bench with coverage and mutants, the flow to GDS, the floorplan and scan targets, router violations and
+# slack, and the early constraint check. Each step stops the run on a failure.
+ci: function gds check-floorplan check-route early
+	@echo "ci: function, gds, check-floorplan, check-route and early passed"
 
 signoff-lock:
 	signoff lock
 
-# the bench on the RTL; mutants join once every run passes
+# the bench on the RTL, its coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/9_detail_place.odb
@@ -28,3 +29,15 @@ early: $(FLOW_BUILD)/9_detail_place.odb
 # small picture of the placed design for the README
 doc/placement.png: $(FLOW_BUILD)/placement.png
 	convert $< -resize 600x600 -colors 32 $@
+
+# routed build: no router violation and no negative worst slack, and the bad case in tests/cases must fail
+check-route: $(FLOW_BUILD)/13_final.odb
+	bash scripts/check_route.sh $(FLOW_BUILD)
+	@if bash scripts/check_route.sh tests/cases/route_bad > $(FLOW_BUILD)/logs/check_route_bad.log 2>&1; then \
+		echo "check_route passed tests/cases/route_bad"; exit 1; \
+	else grep "^FAIL" $(FLOW_BUILD)/logs/check_route_bad.log; fi
+
+# a whole sign-off of the level, then the project's own measurements
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/helmsley_p2p
+	$(MAKE) own-checks check-route check-floorplan

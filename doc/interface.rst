@@ -603,8 +603,8 @@ stops reading for one of these reasons:
 
 Because the ingress is one in-order link, a full table holds the FIFO head and every requester behind it.
 Every header inside the engine holds a scoreboard entry until its TLP has left, so the engine holds at
-most ``SB_ENTRIES`` headers (32 in this build) between the FIFO and ``xb_``, misses and parked headers
-included. With 32 entries the 64 parking slots and the 64 walk-table entries never fill.
+most ``SB_ENTRIES`` headers (64 in this build) between the FIFO and ``xb_``, misses and parked headers
+included. With 64 entries the scoreboard, the 64 parking slots and the 64 walk-table entries can each fill.
 
 A hit without contention takes nine core cycles from the ingress FIFO read to the egress port register.
 If the header is read in core cycle n, its first beat is on the ``xb_`` outputs from cycle n + 9. Each

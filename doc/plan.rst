@@ -23,7 +23,9 @@ the walk-response broadcast would otherwise cross a partition edge.
 
 The sizing parameter ``SB_ENTRIES`` is the number of scoreboard entries. It may be set from 32 to 160 and
 was planned at 128. The first synthesis set it to 32, the lowest value of the range, which gives the
-placed cell count nearest to 85,000 (runs r01 and r02, see Size).
+placed cell count nearest to 85,000 (runs r01 and r02, see Size). At 32 the parking slots and the walk
+table could not fill, which the review's table-filling run needs, so it is now 64, the smallest value at
+which every table fills (run r04).
 
 Clocks and modes
 ----------------
@@ -228,9 +230,8 @@ A walk-table entry's credit returns one cycle after the entry is freed. A scoreb
 cycle after the ``xb_`` transfer of its last beat, or when the egress has walked the beats of a DROP entry.
 
 Every header in the engine holds a scoreboard entry, so at most ``SB_ENTRIES`` headers are parked or
-walked at once. With 32 entries the 64 parking slots and the 64 walk-table entries cannot fill, and the
-scoreboard is always the first table to run short. Whether to size the parking slots and the walk table
-to the scoreboard is open.
+walked at once. With 64 entries every table can fill: the scoreboard, the 64 parking slots and the 64
+walk-table entries. With fewer entries the scoreboard would always run short first.
 
 Order and release
 ~~~~~~~~~~~~~~~~~
@@ -445,35 +446,40 @@ reset. The measured column is from a synthesis of run r01 that kept the units ap
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 16 15 15 15 15
 
    * - figure
      - estimate, 128 entries
      - r01, 128 entries
      - r02, 32 entries
      - r03, 32 entries
+     - r04, 64 entries
    * - registers
      - about 41,500
      - 47,630
      - 31,253
      -
+     - 36,239
    * - synthesized cells
      - about 77,000
      - 109,095
      - 79,155
      - 80,297
+     - 88,038
    * - placed cells, no taps or macros
      - about 89,000
      - 119,107
      - 85,721
      - 87,180
+     - 95,567
 
 An earlier trial synthesis of the whole RTL at 128 entries, outside the flow, gave 115,640 cells. At 128
 entries the design is 40% over the planned 85,000 placed cells and at the one-level limit. The scoreboard
 costs about 300 cells a row, and trial syntheses at 96 and 64 entries gave 108,071 and 96,248 cells.
-``SB_ENTRIES`` is therefore 32 (r02), and r03 adds the cells of the timing fixes at placement. The miss unit
-came out larger than estimated, at about 3.6 synthesized cells for each estimated register against about
-2.1 for the scoreboard, and no reduction of it has been tried.
+``SB_ENTRIES`` was therefore set to 32 (r02), and r03 adds the cells of the timing fixes at placement. The
+miss unit came out larger than estimated, at about 3.6 synthesized cells for each estimated register
+against about 2.1 for the scoreboard. r04 made it 7% smaller without a change at the ports and set
+``SB_ENTRIES`` to 64, so that every table fills, at 12% over the planned placed count.
 
 Floorplan
 ---------
@@ -492,8 +498,8 @@ Until RTL freeze the outline is derived from the netlist in each run instead. Th
 the cell area, with every register counted as its scan twin, and the macro area, sizes the L for 62%
 utilization and makes the bounding box square, with the half side rounded up to a multiple of 1.08 um so
 that the notch edges fall on the row and site grid. The core area is 1.08 um inside the die on every
-side. r01 gave a 274.32 um box at 128 entries, and r03 a 244.08 um box at 32 entries, so each quarter and
-the notch are 122.04 um square. The outline, notch included, is fixed at RTL freeze.
+side. r01 gave a 274.32 um box at 128 entries, r03 a 244.08 um box at 32 entries and r04 a 252.72 um
+box at 64 entries, so each quarter and the notch are now 126.36 um square. The outline, notch included, is fixed at RTL freeze.
 
 Pins
 ~~~~
