@@ -28,7 +28,7 @@ link_design helmsley_p2p
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # build
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/synth.v
 
 # reports
