@@ -174,28 +174,85 @@ timed against it with 1000 ps outside.
 Hand-off
 --------
 
-Chip integration takes these views:
+Chip integration takes the views that ``make handoff`` writes into ``$(FLOW_BUILD)/handoff/``. They are
+made from the final database (13_final.odb) and the final files of the routed run. Each view has a content
+stamp of its own and is rebuilt when the content of its inputs changes. The layout sessions run one after
+another with 4 threads each, and the whole target took about 70 s on the routed block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 24 38 38
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - merged layout of the block with the SRAM macros
-   * - LEF
-     - abstract with the L outline, pins and obstructions
-   * - Liberty
-     - timing model of the block's ports
-   * - netlist
-     - final Verilog netlist
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints for ``func`` and for ``shift``
+     - made by
+   * - ``helmsley_p2p.gds``
+     - layout of the block, in which the SRAM cells are empty because the kit has no layout for them
+     - copy of final/final.gds
+   * - ``helmsley_p2p.v``
+     - final netlist, without fill cells and with the tap cells
+     - copy of final/final.v
+   * - ``helmsley_p2p.lef``
+     - abstract with pins, VDD and VSS on M9, and obstructions
+     - ``write_abstract_lef``
+   * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_fast.spef``
+     - extracted parasitics at each corner
+     - ``extract_parasitics`` with the kit's rcx_patterns.rules, then ``write_spef``, in a session per corner
+   * - ``helmsley_p2p_slow.lib``, ``helmsley_p2p_fast.lib``
+     - timing model of the ports in func, library helmsley_p2p_slow or helmsley_p2p_fast
+     - ``read_spef`` of the same corner, then ``write_timing_model``, in a session per corner
+   * - ``helmsley_p2p_func.sdc``, ``helmsley_p2p_shift.sdc``
+     - constraints of each mode
+     - copies of constraints/func.sdc and constraints/shift.sdc
 
-The flow reaches detailed placement, and the clock tree, routing and finishing stages that give a routed
-layout are being added. Only the SDC views exist (constraints/), and no other view has been built from a
-routed layout, nor is there a make target for the views yet. The block is not signed off. The sign-off note
-with hold-buffer area, skew and insertion delay per domain comes with the first signed-off run.
+The timing models are written from a copy of func.sdc without its ``set_driving_cell`` line, which the
+target writes into ``$(FLOW_BUILD)/timing_model/``. With the driver in place, the model would count it
+into every arc. Each corner has a session of its own, because with both corners loaded the fast model
+takes the slow clock-to-output. The models leave out path exceptions that have ``-to`` or ``-through``
+points, such as the crossings between ``pcie_clk`` and ``core_clk``, so they can be tighter than the
+block's own timing. No model is written for shift.
+
+The kit's extraction rules have a single process model, so both SPEF files hold the same values. The
+LEF's size is the bounding box of the L (252.72 um square), and the notch is obstructed on every metal
+layer, as in the block's floorplan. The root-port controller's macro therefore overlaps the block's
+outline, and the top level must allow that overlap. The SDC files read the sign-off helper that defines
+``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``) and set propagated clocks only when
+``::clock_tree_built`` is 1.
+
+The views of the current routed run were built with this target and read back as follows.
+
+- OpenROAD read the LEF with the kit's technology LEF: one macro of class BLOCK, 252.72 by 252.72 um,
+  with 1,642 signal pins (as many as the DEF) and VDD and VSS.
+- OpenSTA read both Liberty files, each with the one cell ``helmsley_p2p``. The clock-to-output from
+  ``core_clk`` to ``xb_valid`` (zero clock slew, smallest load) is 251 ps in the fast model and 450 ps in
+  the slow one.
+- OpenSTA linked the netlist with the kit's Liberty and read each SPEF and the func SDC. Its worst slack
+  agrees with the flow's final report to within 0.5 ps (table below). It found 101 drivers without
+  parasitics: 100 SRAM read outputs (``rd_out``) of the IOTLB, whose nets are routed but absent from the
+  SPEF, and one unconnected adder output.
+- The GDS, netlist and SDC files are equal to their sources, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - corner
+     - setup, flow (ps)
+     - setup, views (ps)
+     - hold, flow (ps)
+     - hold, views (ps)
+   * - slow
+     - 28.4
+     - 27.9
+     - 14.9
+     - 15.0
+   * - fast
+     - 159.8
+     - 159.6
+     - 3.1
+     - 3.0
+
+The Liberty models have not been compared with flat timing at a top level, the LEF has not been placed or
+routed in a top, and the GDS has had no checks beyond those of the flow. The block is not signed off. The
+sign-off note with hold-buffer area, skew and insertion delay per domain comes with the first signed-off
+run.

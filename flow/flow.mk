@@ -137,3 +137,69 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/13_final.odb flow/gds.py
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/13_final.odb flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
 		$(OPENROAD) -exit -no_init flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
+
+# hand-off views
+# Each view has a stamp of its own, so it is redone when the content of its own inputs changes. The timing
+# models come from a copy of the func constraints without set_driving_cell, because the model would otherwise
+# count the port's driver into every arc. Each corner is written in a session of its own, so that the fast
+# model keeps its own clock-to-output.
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS ?= slow fast
+HANDOFF_MODEL_SDC := $(FLOW_BUILD)/timing_model/$(notdir $(FLOW_SDC))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/helmsley_p2p,.gds .v .lef) \
+	$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(corner).spef $(HANDOFF)/helmsley_p2p_$(corner).lib)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_FILES)
+
+$(FLOW_BUILD)/final/final.v: $(FLOW_BUILD)/13_final.odb
+
+# copies
+define handoff_copy_rules
+$(FLOW_BUILD)/stamps/handoff_$(notdir $(2)): $(1) FORCE
+	$$(call stamp,$(1),)
+
+$(2): $(FLOW_BUILD)/stamps/handoff_$(notdir $(2))
+	@mkdir -p $$(@D)
+	cp $(1) $$@
+endef
+
+$(eval $(call handoff_copy_rules,$(FLOW_BUILD)/final/final.gds,$(HANDOFF)/helmsley_p2p.gds))
+$(eval $(call handoff_copy_rules,$(FLOW_BUILD)/final/final.v,$(HANDOFF)/helmsley_p2p.v))
+$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),$(eval $(call handoff_copy_rules,$(sdc),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc)))))
+
+# abstract
+$(FLOW_BUILD)/stamps/handoff_lef: $(FLOW_BUILD)/13_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/13_final.odb flow/handoff_abstract.tcl $(FLOW_COMMON),)
+
+$(HANDOFF)/helmsley_p2p.lef: $(FLOW_BUILD)/stamps/handoff_lef
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	$(call run_layout,flow/handoff_abstract.tcl,HANDOFF_LEF=$@,handoff_lef)
+
+# constraints of the timing models
+$(FLOW_BUILD)/stamps/handoff_model_sdc: $(FLOW_SDC) FORCE
+	$(call stamp,$(FLOW_SDC),)
+
+$(HANDOFF_MODEL_SDC): $(FLOW_BUILD)/stamps/handoff_model_sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $@
+
+# parasitics and timing models
+define handoff_corner_rules
+$(FLOW_BUILD)/stamps/handoff_spef_$(1): $(FLOW_BUILD)/13_final.odb FORCE
+	$$(call stamp,$(FLOW_BUILD)/13_final.odb $(PLATFORM_DIR)/rcx_patterns.rules flow/handoff_spef.tcl $(FLOW_COMMON),$(1))
+
+$(HANDOFF)/helmsley_p2p_$(1).spef: $(FLOW_BUILD)/stamps/handoff_spef_$(1)
+	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
+	$$(call run_layout,flow/handoff_spef.tcl,FLOW_CORNERS=$(1) HANDOFF_SPEF=$$@,handoff_spef_$(1))
+
+$(FLOW_BUILD)/stamps/handoff_lib_$(1): $(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) FORCE
+	$$(call stamp,$(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) flow/handoff.tcl flow/settings.tcl flow/load.tcl,$(1))
+
+$(HANDOFF)/helmsley_p2p_$(1).lib: $(FLOW_BUILD)/stamps/handoff_lib_$(1)
+	$$(call run_layout,flow/handoff.tcl,FLOW_CORNERS=$(1) FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF)/helmsley_p2p_$(1).spef HANDOFF_LIBERTY=$$@,handoff_lib_$(1))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(corner))))

@@ -1,0 +1,7 @@
+set input_db 13_final
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+read_spef $::env(HANDOFF_SPEF)
+set corner $::env(FLOW_CORNERS)
+write_timing_model -corner $corner -library_name helmsley_p2p_$corner $::env(HANDOFF_LIBERTY)
