@@ -1,4 +1,5 @@
 include flow/flow.mk
+include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -10,10 +11,11 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 .PHONY: ci function early signoff-lock check-route signoff
 
 # checks of every landing
-# The bench with coverage and mutants, the flow to GDS, the floorplan and scan targets, router violations and
+# The bench with coverage and mutants, the flow to GDS, equivalence of the final netlist to the RTL (and its
+# bad case), the floorplan and scan targets, router violations and
 # slack, and the early constraint check. Each step stops the run on a failure.
-ci: function gds check-floorplan check-route early
-	@echo "ci: function, gds, check-floorplan, check-route and early passed"
+ci: function gds equiv equiv-case check-floorplan check-route early
+	@echo "ci: function, gds, equiv, check-floorplan, check-route and early passed"
 
 signoff-lock:
 	signoff lock
