@@ -8,7 +8,7 @@ PNR_TOOL ?= laypnr
 SYNTH_RUN ?= $(SYNTH_TOOL) tools/synth.tcl
 
 # one layout stage, a script of OpenROAD commands
-PNR_RUN ?= $(PNR_TOOL) -exit
+PNR_RUN ?= FLOW_HOOKS=tools/hooks.tcl $(PNR_TOOL) -exit
 
 endif
 

@@ -1,0 +1,22 @@
+# layout steps that use options of the layout tool beyond OpenROAD's; the stages in flow/ call these procs
+
+# clock tree with a bound on skew
+proc build_clock_tree {buffers root_buffer max_skew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew
+}
+
+# hold repair of the ends that miss only
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# hold repair on extracted wires of a routed design, which routes its own changes
+proc repair_routed_hold {margin rules} {
+    repair_routed_timing -skip_design -hold_margin $margin -hold_args -hold_missed_only \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# router rule check of the routed design without routing
+proc check_routed_rules {report} {
+    detailed_route -check_only -output_drc $report
+}
