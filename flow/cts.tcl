@@ -68,7 +68,7 @@ puts "scan_clk trunk: [llength $trunk_cells] cells taken out, [llength $loads] r
 # tree is balanced against the core tree and the cfg branch.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts.rpt
 

@@ -18,7 +18,7 @@ report_worst_slack -min -digits 1
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_missed_hold $hold_margin
 detailed_placement
 check_placement
 global_connect

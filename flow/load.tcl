@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
+# steps that need the layout tool's own options
+source $::env(FLOW_HOOKS)
 set build $::env(FLOW_BUILD)
 set_thread_count $threads
 

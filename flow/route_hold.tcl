@@ -11,13 +11,12 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 # Only the ends that miss are repaired, because in shift an end that meets hold can lie on a setup path of func.
-repair_routed_timing -skip_design -hold_margin $routed_hold_margin -hold_args -hold_missed_only \
-    -extract_args [list -ext_model_file $rules]
+repair_routed_hold $routed_hold_margin $rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-detailed_route -check_only -output_drc $build/reports/route_drc_check.rpt
+check_routed_rules $build/reports/route_drc_check.rpt
 # ASAP7 has no antenna rules, so the check is expected to find nothing.
 set antennas [check_antennas -report_file $build/reports/antenna.rpt]
 puts "antenna violations $antennas"
