@@ -28,9 +28,12 @@ function:
 early: $(FLOW_BUILD)/9_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
-# small picture of the placed design for the README
+# small pictures of the placed and the routed design for the documents
 doc/placement.png: $(FLOW_BUILD)/placement.png
 	convert $< -resize 600x600 -colors 32 $@
+
+doc/layout.png: $(FLOW_BUILD)/routed.png
+	convert $< -resize 600x600 -colors 48 $@
 
 # routed build: no router violation and no negative worst slack, and the bad case in tests/cases must fail
 check-route: $(FLOW_BUILD)/13_final.odb

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each run below was made with the flow of the commit given, through the stage given. Timing is setup at
-the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the typical-only macro views, ideal clocks
-and placement parasitics, as the placement stage reports it. Hold is the worst hold slack at that stage,
-before any hold repair. Overflow and router DRC count are empty until routing runs. Area is the cell and
-macro area that the placement stage reports.
+Each run below was made with the flow of the commit given, through the stage given. Up to r04, timing is
+setup at the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the typical-only macro views, ideal
+clocks and placement parasitics, as the placement stage reports it, and hold is the worst hold slack at
+that stage before any hold repair. r05 gives the sign-off command's worst slack over every mode and
+corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
+macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
+out) plus the macros.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +58,15 @@ macro area that the placement stage reports.
      -
      -
      - 30,378
+   * - r05 first sign-off
+     - ab63071
+     - GDS, whole sign-off
+     - +21.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 0
+     - 0
+     - 31,513
 
 Records
 -------
@@ -67,3 +78,4 @@ Records
    r02_sb32
    r03_placed_timing
    r04_sb64
+   r05_first_signoff
