@@ -6,11 +6,11 @@ operation, limits, errors and mode changes, and the budgets. The findings DR-01 
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
 PM-3. The fixes are in the plan and the interface specification.
 
-The status is taken from what has been run. Bench runs are those of the RTL at commit 8bb8b16
-(``signoff run --only lock,design,bench``), in which every run passes except ``+test=tables_full``. The
-Murphi models and their variants pass as the protocol models document records. Size figures are from
-runs r01 and r02. "Not run" marks a check that needs the clock tree, which the flow does not build yet,
-or a simulation that has not been run.
+The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
+sign-off run r05 (commit ab63071, 64 scoreboard entries), in which every bench run passes. The Murphi
+models and their variants pass as the protocol models document records. Size figures are from runs r01
+to r04. Clock figures are from sign-off in r05 and from ``make clock-check`` on the routed build of
+commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ or a simulation that has not been run.
        payload slots for the whole TLP free beyond those reserved by headers in S2 to S5. No stage after
        S1 waits for a table.
      - ``+test=tables_full``, model/pipeline.m (deadlock)
-     - model passes; bench fails (parking full: the engine stopped after 40 headers, the table holds
-       64), listed in signoff/pending
+     - pass (model, and the bench at 64 scoreboard entries, r04 and r05); at 32 entries the parking
+       slots and walk table could not fill and the run failed (r02)
    * - DR-02
      - A two-beat write gets slots 1 and 3 while its entry keeps only slot 1, so the egress sends another
        requester's data, or reads late beats of a 4 KB write before they are written.
@@ -81,31 +81,33 @@ or a simulation that has not been run.
      - Resets take effect on clock edges, handshake registers one edge first, and clocks run in every
        reset. A TLP cut on ``xb_`` is closed by an abort beat.
      - ``+test=resets``, ``+test=reset_random +seed=3``, four-state reset simulation
-     - bench runs pass; four-state simulation not run
+     - pass: bench runs, and the four-state reset simulation after xb_sop, xb_eop and xb_abort took
+       the handshake reset
    * - DR-08
      - A 25 fF macro clock pin hung on a leaf buffer after the tree is built raises the clock slew from
        24 to 81 ps against 60 ps and delays the registers on that leaf by 38 ps.
      - high
      - Every macro clock pin is a tree sink from the start, with its own leaf buffer beside the macro,
        balanced with the registers.
-     - sign-off clock slew, skew and insertion script (not yet built)
-     - not run
+     - sign-off clock slew, ``make clock-check``
+     - pass: sign-off clocks 16 of 16 (r05); the 44 macro clock pins lie in the core tree's spread, 27.1 ps
+       of skew at SS in func
    * - DR-09
      - A divider register balanced with 33,000 core sinks puts cfg_clk at 700 to 780 ps of insertion
        against 450 ps.
      - high
      - cfg_clk is the output of a clock gate on the core tree, enabled in every second cycle, so the cfg
        registers are a balanced branch of the core tree.
-     - skew and insertion script (not yet built), sign-off timing of the core to cfg paths
-     - not run
+     - ``make clock-check``, sign-off timing of the core to cfg paths
+     - pass: cfg_clk insertion 344.9 ps at SS against 450 ps; sign-off slack passes (r05)
    * - DR-10
      - From a root at the middle of the left edge the farthest sinks are 384 um away, which costs 380 to
        510 ps of insertion.
      - medium
      - ``core_clk`` and ``scan_clk`` enter on the left edge at about a quarter of the height, at most about
        320 um from any sink, with an M7 trunk and a 360 ps budget.
-     - skew and insertion script (not yet built), pin sides of the floorplan check
-     - not run
+     - ``make clock-check``, pin sides of the floorplan check
+     - pass: core_clk insertion 345.0 ps at SS in func against 380 ps
    * - DR-11
      - A hold mux and a reset gate on each of about 41,500 registers make about 116,000 synthesized cells,
        above the 110,000 that fit one level.
@@ -113,22 +115,23 @@ or a simulation that has not been run.
      - Data rows are written through a clock gate per row and have no reset. Only control state is
        reset.
      - first synthesis cell count (runs r01 and r02)
-     - pass: 109,095 synthesized cells at 128 entries (r01), 79,155 at 32 (r02)
+     - pass: 109,095 synthesized cells at 128 entries (r01), 79,155 at 32 (r02), 88,038 at 64 (r04)
    * - DR-12
      - In shift scan_clk reaches the cfg, pcie and core registers 135 ps apart, which breaks the 60 ps skew
        and needs hold padding that costs setup in func.
      - medium
      - The cfg registers are a branch of the core tree, and the pcie tree's latency in shift is matched to
        the core tree's.
-     - skew and insertion script (not yet built) in shift, sign-off hold in shift
-     - not run
+     - ``make clock-check`` in shift, sign-off hold in shift
+     - miss: scan_clk skew 140.2 ps and insertion 510.0 ps at SS in shift (signoff/pending); sign-off hold
+       in shift passes (r05)
    * - DR-13
      - At 380 ps of insertion the ``xb_`` outputs would miss the 500 ps budget by about 157 ps.
      - not a fault
      - No change, because port budgets count from the mean clock arrival at the registers, so the
        insertion delay cancels.
      - sign-off port budgets on ``xb_``
-     - not run
+     - pass: sign-off clocks and sdc (r05)
    * - R2-1
      - A two-beat write's second beat is late, and the egress follows the first slot's link left from an
        earlier use into a parked write's slot, sends that data and frees the slot.
