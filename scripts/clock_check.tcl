@@ -148,6 +148,28 @@ if {[llength $unclocked]} {
 }
 
 # arrivals
+# The latest rising arrival of the clock's rising edge at a sink. A pin can hold other arrivals too: in shift the case
+# analysis of test_mode is off, so the select of each root mux brings an unclocked data arrival into the tree,
+# which is no clock edge and is passed over here. A tag that names neither a clock nor 'unclocked' stops the check.
+proc clock_arrival {pin clock} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[string match "* unclocked *" $tag]} continue
+        if {![regexp {\m(\S+) ([\^v]) \(clock prop\)} $tag -> tag_clock edge]} {
+            $paths finish
+            error "unparsed arrival tag at [get_full_name $pin]: $tag"
+        }
+        if {$tag_clock ne $clock || $edge ne "^"} continue
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+    return $latest
+}
+
 foreach clock [dict get $domains $mode] {
     set pins [dict get $sinks $clock]
     if {![llength $pins]} {
@@ -160,12 +182,11 @@ foreach clock [dict get $domains $mode] {
     set macro_sinks 0
     foreach pin $pins {
         if {[info exists macro_pin([get_full_name $pin])]} { incr macro_sinks }
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path eq "NULL"} {
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq ""} {
             lappend unreached [get_full_name $pin]
             continue
         }
-        set arrival [sta::time_sta_ui [$path arrival]]
         if {$arrival > $latest} {
             set latest $arrival
             set latest_pin [get_full_name $pin]
