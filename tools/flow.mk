@@ -9,6 +9,8 @@ SYNTH_RUN ?= $(SYNTH_TOOL) tools/synth.tcl
 
 # one layout stage, a script of OpenROAD commands
 PNR_RUN ?= FLOW_HOOKS=tools/hooks.tcl $(PNR_TOOL) -exit
+# files of this folder that every layout stage reads, for the stamps
+PNR_FILES ?= tools/hooks.tcl tools/flow.mk
 
 endif
 

@@ -11,9 +11,9 @@ proc repair_missed_hold {margin} {
 }
 
 # hold repair on extracted wires of a routed design, which routes its own changes
-proc repair_routed_hold {margin rules} {
-    repair_routed_timing -skip_design -hold_margin $margin -hold_args -hold_missed_only \
-        -extract_args [list -ext_model_file $rules]
+proc repair_routed_hold {hold_margin rules {setup_margin 0}} {
+    repair_routed_timing -skip_design -hold_margin $hold_margin -setup_margin $setup_margin \
+        -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
 }
 
 # router rule check of the routed design without routing
