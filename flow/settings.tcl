@@ -22,8 +22,9 @@ set threads 4
 # floorplan
 # The L is sized for this utilization with every register counted as its scan twin, macros included.
 set utilization 62
-# frozen bounding box {width height} in microns; empty derives a square one from the netlist
-set outline {}
+# Bounding box {width height} in microns, frozen at RTL freeze: the square that the rule above gave for the
+# netlist of run r04, which stands since. Empty derives it from the netlist again.
+set outline {252.72 252.72}
 if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
     set outline $::env(FLOW_OUTLINE)
 }
