@@ -6,7 +6,7 @@ RTL_FILES ?= rtl/p2p_pkg.sv $(filter-out rtl/p2p_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/case_trees.tcl $(PNR_FILES) $(FLOW_SDC)
 FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE='$(OUTLINE)'
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
 

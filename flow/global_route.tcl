@@ -19,6 +19,9 @@ report_worst_slack -min -digits 1
 # Shift is repaired for hold alone. Hold is repaired only at the ends that miss, because the scan paths
 # between neighbours meet it narrowly by the thousand, and padding them took 10,000 buffers.
 if {$mode eq "func"} {
+    # limits on the global routes, the trees of scan_en and test_mode among them (func holds them at 0)
+    source [file join [file dirname [info script]] case_trees.tcl]
+    repair_case_trees 0 $repair_slew_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_missed_hold $hold_margin

@@ -65,6 +65,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # placement
 set place_density 0.70
+# buffer of every data port, and the inputs that the func constraints hold by case analysis
+set port_buffer BUFx4_ASAP7_75t_R
+set case_ports {scan_en test_mode}
+# margins of the repair after placement, in percent of the Liberty limits
+set repair_slew_margin 15
+set repair_cap_margin 10
 
 # clock tree
 # Tree wires are estimated on M5, whose resistance the platform's default overstates by more than twice.
