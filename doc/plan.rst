@@ -706,6 +706,12 @@ one functional clock (core, cfg or pcie) to another gets a lockup latch at the c
 the launching clock is low. No chain ends on a synchronizer's first stage. The scan ports are on the lower
 part of the left edge.
 
+Once the clock tree is built, each stretch of a chain between its ends and its lockup latches keeps its
+registers and its first and last one, and the rest are taken leaf by leaf of the tree: the registers of one
+leaf net in a row, each leaf after the nearest one. Neighbours in a chain then mostly share their clock
+path, so the derates of the two clock paths no longer count against hold on the scan link. In run r06 this
+took the links between leaves from 29,083 to 3,945 and the hold buffers from 8,766 to 4,407.
+
 Verification
 ------------
 

@@ -83,4 +83,11 @@ foreach inst $trunk_cells {
 }
 $scan_clock_net setDoNotTouch 1
 puts "scan_clk trunk: [llength $trunk_cells] tree cells kept"
+
+# scan chains along the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
 save_stage 10_cts_tree

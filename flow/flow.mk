@@ -92,7 +92,7 @@ route_stamp = $(call stamp,$(FLOW_BUILD)/stamps/$(1) $(2) $(FLOW_COMMON) $(SHIFT
 # func and then, for hold alone, in shift. On the global routes shift comes first, because the func session
 # alone sees the setup paths that shift's hold buffers can slow.
 $(FLOW_BUILD)/stamps/10_cts: $(FLOW_BUILD)/9_detail_place.odb FORCE
-	$(call route_stamp,9_detail_place,flow/cts.tcl flow/cts_repair.tcl)
+	$(call route_stamp,9_detail_place,flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl)
 
 $(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/10_cts
 	@mkdir -p $(FLOW_BUILD)/logs
