@@ -107,14 +107,14 @@ $(FLOW_BUILD)/11_global_route.odb: $(FLOW_BUILD)/stamps/11_global_route
 	$(call run_layout,flow/global_route.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=10_cts FLOW_OUTPUT_DB=11_global_route_shift,11_global_route_shift)
 	$(call run_layout,flow/global_route.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_INPUT_DB=11_global_route_shift FLOW_OUTPUT_DB=11_global_route,11_global_route)
 
-# The routed design is repaired for hold once more on extracted wires, in func and then in shift.
+# The routed design is repaired for hold once more on extracted wires, with both modes at both corners in one
+# session, so that a hold buffer that one mode needs never costs setup in the other.
 $(FLOW_BUILD)/stamps/12_detail_route: $(FLOW_BUILD)/11_global_route.odb FORCE
 	$(call route_stamp,11_global_route,flow/detail_route.tcl flow/route_hold.tcl)
 
 $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
 	$(call run_layout,flow/detail_route.tcl,FLOW_OUTPUT_DB=12_detail_route_wires,12_detail_route_wires)
-	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_INPUT_DB=12_detail_route_wires FLOW_OUTPUT_DB=12_detail_route_func,12_detail_route_func)
-	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=12_detail_route_func FLOW_OUTPUT_DB=12_detail_route,12_detail_route)
+	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_MODES='$(FLOW_SDC) $(SHIFT_SDC)' FLOW_INPUT_DB=12_detail_route_wires FLOW_OUTPUT_DB=12_detail_route,12_detail_route)
 
 # Fill and the final files, then timing on extracted wires for each mode and corner in a session of its own,
 # as sign-off reads it.

@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] load.tcl]
 
 # hold on extracted wires
 # Estimates on the global routes read some paths up to 16 ps kinder than extraction does, so hold is repaired
-# once more on the routed design, in func and then in shift. The repair routes its own changes.
+# once more on the routed design, in both modes at once. The repair routes its own changes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 # Only the ends that miss are repaired, because in shift an end that meets hold can lie on a setup path of func.
-repair_routed_hold $routed_hold_margin $rules
+repair_routed_hold $routed_hold_margin $rules $routed_setup_margin
 extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

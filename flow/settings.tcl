@@ -106,6 +106,22 @@ set route_threads 4
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 3
+# setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
+# setup worse than the flow
+set routed_setup_margin 10
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# power grid
+# The register files draw about 6 mW each, twice an SRAM, through M4 rails only 8.36 um long, so they get a
+# grid of their own: M5 and M6 at half the core pitch, and one M7 pair over each file, which the core M7 can
+# miss. A halo of 1 um leaves the rails beside a file their vias.
+set file_masters {fakeregfile_128x64 fakeregfile_64x64}
+set file_halo 1.0
+set file_strap_pitch 2.7
+set file_m5_offset 1.0
+set file_m6_offset 0.6
+set file_m7_offset 3.0
+# M8 and M9 carry no signals, and at 21.6 um they left 6 mV on M8 alone at the payload's right column
+set top_strap_pitch 10.8
