@@ -105,7 +105,7 @@ set route_threads 4
 # distance by which the M5 blockage over a macro's pin column reaches past the pins, in microns
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
-set routed_hold_margin 3
+set routed_hold_margin 6
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
 # setup worse than the flow
 set routed_setup_margin 10
