@@ -42,7 +42,8 @@ check-route: $(FLOW_BUILD)/13_final.odb
 		echo "check_route passed tests/cases/route_bad"; exit 1; \
 	else grep "^FAIL" $(FLOW_BUILD)/logs/check_route_bad.log; fi
 
-# a whole sign-off of the level, then the project's own measurements
+# a whole sign-off of the level, recorded in runs/signoff.csv, then the project's own measurements on the
+# routed layout, which run whatever sign-off found; the target fails if either does
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/helmsley_p2p
-	$(MAKE) own-checks check-route check-floorplan
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/helmsley_p2p || rc=1; \
+	$(MAKE) own-checks check-route check-floorplan CELL_HOLD_REPAIRED=1 || rc=1; exit $$rc
