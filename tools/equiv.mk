@@ -32,9 +32,11 @@ $(EQUIV_DIR)/ref.v: $(RTL_FILES) tools/equiv.mk
 		--findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 
 # netlist copy without the scan outputs
+# The port buffers that drive them are left with their outputs open.
 # $(1) netlist, $(2) name of the copy, $(3) extra sed script
 define equiv_netlist
 	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[15:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]*\] = /d' \
+		-e 's/\.Y(scan_out\[[0-9]*\])/.Y()/' \
 		$(if $(3),-f $(3)) $(1) > $(EQUIV_DIR)/$(2).v
 	@if grep -q 'scan_out\[' $(EQUIV_DIR)/$(2).v; then echo "equiv: scan_out is left in $(EQUIV_DIR)/$(2).v"; exit 1; fi
 endef
