@@ -7,10 +7,11 @@ review, and a second review of the plan gave the cases R2-1 to R2-5. The pipelin
 PM-3. The fixes are in the plan and the interface specification.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off run r05 (commit ab63071, 64 scoreboard entries), in which every bench run passes. The Murphi
-models and their variants pass as the protocol models document records. Size figures are from runs r01
-to r04. Clock figures are from sign-off in r05 and from ``make clock-check`` on the routed build of
-commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
+sign-off run r06 (commit 8cab9c7, 64 scoreboard entries), which passed and in which every bench run
+passes. The Murphi models and their variants pass as the protocol models document records. Size figures
+are from runs r01 to r04. Clock figures are from sign-off in r06 and from ``make clock-check`` on the
+same layout, which ``make signoff`` ran after it, and the four-state reset simulation is ``make
+reset-check``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
        payload slots for the whole TLP free beyond those reserved by headers in S2 to S5. No stage after
        S1 waits for a table.
      - ``+test=tables_full``, model/pipeline.m (deadlock)
-     - pass (model, and the bench at 64 scoreboard entries, r04 and r05); at 32 entries the parking
+     - pass (model, and the bench at 64 scoreboard entries, r04, r05 and r06); at 32 entries the parking
        slots and walk table could not fill and the run failed (r02)
    * - DR-02
      - A two-beat write gets slots 1 and 3 while its entry keeps only slot 1, so the egress sends another
@@ -90,8 +91,8 @@ commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
      - Every macro clock pin is a tree sink from the start, with its own leaf buffer beside the macro,
        balanced with the registers.
      - sign-off clock slew, ``make clock-check``
-     - pass: sign-off clocks 16 of 16 (r05); the 44 macro clock pins lie in the core tree's spread, 27.1 ps
-       of skew at SS in func
+     - pass: sign-off clocks 16 of 16 and electrical (r06); the 44 macro clock pins lie in the core tree's
+       spread, 26.7 ps of skew at SS in func
    * - DR-09
      - A divider register balanced with 33,000 core sinks puts cfg_clk at 700 to 780 ps of insertion
        against 450 ps.
@@ -99,7 +100,7 @@ commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
      - cfg_clk is the output of a clock gate on the core tree, enabled in every second cycle, so the cfg
        registers are a balanced branch of the core tree.
      - ``make clock-check``, sign-off timing of the core to cfg paths
-     - pass: cfg_clk insertion 344.9 ps at SS against 450 ps; sign-off slack passes (r05)
+     - pass: cfg_clk insertion 341.2 ps at SS against 450 ps; sign-off slack passes (r06)
    * - DR-10
      - From a root at the middle of the left edge the farthest sinks are 384 um away, which costs 380 to
        510 ps of insertion.
@@ -107,7 +108,7 @@ commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
      - ``core_clk`` and ``scan_clk`` enter on the left edge at about a quarter of the height, at most about
        320 um from any sink, with an M7 trunk and a 360 ps budget.
      - ``make clock-check``, pin sides of the floorplan check
-     - pass: core_clk insertion 345.0 ps at SS in func against 380 ps
+     - pass: core_clk insertion 344.3 ps at SS in func against 380 ps (r06)
    * - DR-11
      - A hold mux and a reset gate on each of about 41,500 registers make about 116,000 synthesized cells,
        above the 110,000 that fit one level.
@@ -123,15 +124,17 @@ commit 8adf1db, and the four-state reset simulation is ``make reset-check``.
      - The cfg registers are a branch of the core tree, and the pcie tree's latency in shift is matched to
        the core tree's.
      - ``make clock-check`` in shift, sign-off hold in shift
-     - miss: scan_clk skew 140.2 ps and insertion 510.0 ps at SS in shift (signoff/pending); sign-off hold
-       in shift passes (r05)
+     - pass: scan_clk skew 26.7 ps and insertion 368.2 ps at SS in shift, over every register and macro
+       clock pin; sign-off hold in shift passes at SS, TT and FF (r06). The r05 figures of 140.2 ps and
+       510.0 ps were a fault of the check, which took test_mode's data arrival through the root muxes for
+       the clock
    * - DR-13
      - At 380 ps of insertion the ``xb_`` outputs would miss the 500 ps budget by about 157 ps.
      - not a fault
      - No change, because port budgets count from the mean clock arrival at the registers, so the
        insertion delay cancels.
      - sign-off port budgets on ``xb_``
-     - pass: sign-off clocks and sdc (r05)
+     - pass: sign-off clocks, sdc and constrained (r06)
    * - R2-1
      - A two-beat write's second beat is late, and the egress follows the first slot's link left from an
        earlier use into a parked write's slot, sends that data and frees the slot.

@@ -219,7 +219,10 @@ outline, and the top level must allow that overlap. The SDC files read the sign-
 ``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``) and set propagated clocks only when
 ``::clock_tree_built`` is 1.
 
-The views of the current routed run were built with this target and read back as follows.
+The views of run r05 were built with this target and read back as follows. Those of the signed-off
+run r06 were rebuilt by the same target; of them, only the copies (GDS, netlist, both SDC files) were
+compared with their sources, byte for byte and equal, and the LEF's size (252.72 um square, class BLOCK,
+1,644 PIN entries) was read. The other checks below have not been repeated on r06.
 
 - OpenROAD read the LEF with the kit's technology LEF: one macro of class BLOCK, 252.72 by 252.72 um,
   with 1,642 signal pins (as many as the DEF) and VDD and VSS.
@@ -252,7 +255,38 @@ The views of the current routed run were built with this target and read back as
      - 3.1
      - 3.0
 
-The Liberty models have not been compared with flat timing at a top level, the LEF has not been placed or
-routed in a top, and the GDS has had no checks beyond those of the flow. The block is not signed off. The
-sign-off note with hold-buffer area, skew and insertion delay per domain comes with the first signed-off
-run.
+The Liberty models have not been compared with flat timing at a top level, and the LEF has not been
+placed or routed in a top.
+
+Sign-off note
+-------------
+
+The block is signed off by run r06 (commit 8cab9c7): the sign-off command passed in both modes at every
+corner. The project's own checks on the same layout give these figures, at SS unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - skew (ps)
+     - insertion delay (ps)
+     - at FF (ps)
+   * - core_clk, func, 44 macro clock pins included
+     - 26.7
+     - 344.3
+     - 22.1 and 211.5
+   * - cfg_clk, func
+     - 14.2
+     - 341.2
+     - 10.9 and 205.1
+   * - pcie_clk, func
+     - 17.7
+     - 237.5
+     - 16.9 and 142.2
+   * - scan_clk, shift, every register
+     - 26.7
+     - 368.2
+     - 22.1 and 225.3
+
+Hold buffers are 1.55% of the cell area (318.0 of 20,579 um2, 4,056 buffers). Worst hold slack is +2.8 ps
+at FF, on paths into the payload register files, whose timing views are typical only.

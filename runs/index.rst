@@ -4,10 +4,11 @@ Runs
 Each run below was made with the flow of the commit given, through the stage given. Up to r04, timing is
 setup at the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the typical-only macro views, ideal
 clocks and placement parasitics, as the placement stage reports it, and hold is the worst hold slack at
-that stage before any hold repair. r05 gives the sign-off command's worst slack over every mode and
+that stage before any hold repair. r05 and r06 give the sign-off command's worst slack over every mode and
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
-out) plus the macros.
+out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded from the whole
+run r06 (``signoff run --record``), as the sign-off command wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +68,15 @@ out) plus the macros.
      - 0
      - 0
      - 31,513
+   * - r06 second sign-off, passed
+     - 8cab9c7
+     - GDS, whole sign-off
+     - +16.9 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 31,159
 
 Records
 -------
@@ -79,3 +89,4 @@ Records
    r03_placed_timing
    r04_sb64
    r05_first_signoff
+   r06_second_signoff
