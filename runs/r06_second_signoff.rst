@@ -122,7 +122,18 @@ Nine mutants survive, the same counts as in r05: four of the full draw (a payloa
 an IOTLB sweep state bit, a compare constant in a counter's upper half, one bit of the payload free-slot
 search) and five of the control draw (two counters' upper-half compares and reset value, the verdict gate
 of scoreboard row 50, the miss unit's allocation search, the scoreboard's free-row select). They pass the
-bars but have no better test yet.
+bars. After the run, the bench took new cases in ``tables_full`` and ``invalidate`` (commit a5fb417) that
+catch four of them (the payload write enable and free-slot search, the allocation search, the free-row
+select), each shown on a hand-mutated RTL copy in the simulator and on sign-off's mutated netlist in
+Verilator. Sign-off's mutant check (``make function``, on a clean checkout of that commit) then caught 28
+of 30 and 17 of 20. No sequence found makes the IOTLB sweep bit or row 50's verdict gate visible at the ports, and
+the counters' upper halves need 2^32 to 2^48 events.
+
+One case tried for the free-row select tripped the RTL's assertion that no done walk has an empty list
+when an invalidation marks the walk table (p2p_miss.sv, line 817): after the replays before a dropped
+write, the idle engine's merge compare keeps the last replayed page and its done walk is not freed. The
+bench's case moves the compare on with one more write, and the case without it stays in the bench as
+``+test=idle_replay``, a known miss of the frozen RTL that the sign-off bench list leaves out.
 
 Own checks
 ----------
