@@ -90,7 +90,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_random +seed=3",
-      "+test=latency"
+      "+test=latency",
+      "+test=idle_replay"
     ]
   },
   "spec": "doc/interface.rst",

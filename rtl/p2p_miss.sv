@@ -273,11 +273,13 @@ module p2p_miss
   // an entry allocated at s5 is not yet in the table for the header behind it
   assign s4_same_page = (s4_slot == s5_slot) && (s4_iova_page == s5_iova_page);
 
+  // An idle S4 holds whatever the ingress FIFO head row shows, so its match is kept only for a valid header,
+  // or a done walk could be held from being freed for as long as the engine stays idle.
   always_ff @(posedge clk) begin
     if (inv_compare) begin
       cam_q <= inv_hit;
     end else begin
-      cam_q <= cam_hit | (alloc_onehot & {N{alloc && s4_same_page}});
+      cam_q <= {N{s4_valid}} & (cam_hit | (alloc_onehot & {N{alloc && s4_same_page}}));
     end
   end
 
