@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, in three independent readings: ordinary
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
-PM-3. The fixes are in the plan and the interface specification.
+PM-3, and a bench run after RTL freeze found BR-1. The fixes are in the plan and the interface
+specification, and BR-1's in the RTL.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
 sign-off run r06 (commit 8cab9c7, 64 scoreboard entries), which passed and in which every bench run
@@ -201,3 +202,21 @@ reset-check``.
        cycle.
      - model/pipeline.m, variant "no dependency bypass" (dependency on an earlier posted write)
      - pass; the variant fails as it must
+   * - BR-1
+     - The engine goes idle while the ingress FIFO head row holds the slot and page of a done walk. S4
+       compares that stale key in every cycle, the free pick skips the last match, and the walk stays
+       allocated for as long as the engine is idle. If the walk answered with a fault and software then
+       maps the page, the next read of it merges into the held walk and gets the old fault, although a
+       fault answer is not kept and a later miss must walk again. An invalidation that covers the held
+       walk meets a done walk with an empty list at its marking step.
+     - high
+     - S4's match register takes a match only for a valid header (commit e989e47). What the held walk did
+       was worked out from the RTL. It leaked nothing lasting: the compare holds one key, so at most one
+       walk is held at a time, and a header or replay through S3 changes the key and lets the free pick
+       take it. Held walks therefore cannot fill the walk table. A held walk answered with status ok could
+       take a later miss on its page only after its IOTLB entry had been replaced, and then gave the
+       walker's own translation, as a hit would. An invalidation marks the held walk stale, so no miss
+       merged into it after the command and no covered translation left.
+     - ``+test=faults`` (a page mapped after its walk fault), ``+test=idle_replay`` (the miss unit's
+       assertion at the marking step)
+     - pass on the new RTL; both failed on the RTL of commit 2ce54b0

@@ -168,6 +168,17 @@ Decided
 * The replay carries the walk's translation read at selection, one cycle before the header enters S2.
 * S6 picks any releasable row in the model, which covers round robin.
 
+After RTL freeze
+---------------
+
+A bench run found a fault that the pipeline model could not show (design review, finding BR-1). The RTL
+compared the walk table in S4 in every cycle, also with S4 empty, where the key is whatever the ingress
+FIFO head row holds, and its free pick skipped the last match. The model's hold rule is written for a
+valid header in S4 and its empty stages have no key, so the model holds the rule that the RTL missed. Its
+visible consequence also needs a walk fault, and the model leaves out faults, unsupported requests and
+the writes that the engine drops, so it was not extended. The counterexample is the faults run's case of a
+page mapped after its walk fault, together with ``+test=idle_replay``.
+
 Bench tests
 -----------
 
