@@ -77,6 +77,15 @@ run r06 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,159
+   * - r07 idle merge compare
+     - f95c934
+     - GDS, sign-off slack and electrical only
+     - +31.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 31,448 (the flow's final design area, fill and taps left out)
 
 Records
 -------
@@ -90,3 +99,4 @@ Records
    r04_sb64
    r05_first_signoff
    r06_second_signoff
+   r07_idle_compare
