@@ -2,6 +2,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/bench.mk
 
 SIGNOFF_CONFIG := signoff/helmsley_p2p.toml
 SIGNOFF_CORES ?= 4
