@@ -77,6 +77,15 @@ run r06 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,159
+   * - r07 bench from unknown and random starts
+     - 2fd0600
+     - RTL bench only
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -90,3 +99,4 @@ Records
    r04_sb64
    r05_first_signoff
    r06_second_signoff
+   r07_unknown_start
