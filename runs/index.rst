@@ -86,6 +86,15 @@ run r06 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,448 (the flow's final design area, fill and taps left out)
+   * - r08 bench from unknown and random starts
+     - 2fd0600
+     - RTL bench only
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -100,3 +109,4 @@ Records
    r05_first_signoff
    r06_second_signoff
    r07_idle_compare
+   r08_unknown_start
