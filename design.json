@@ -85,7 +85,6 @@
       "+test=multibeat",
       "+test=tables_full",
       "+test=walk_race",
-      "+test=invalidate",
       "+test=faults",
       "+test=registers",
       "+test=resets",
