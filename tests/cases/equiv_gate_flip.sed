@@ -1,1 +1,5 @@
-s/^ NOR2x1_ASAP7_75t_\([A-Z]*\) _116225_ (/ OR2x2_ASAP7_75t_\1 _116225_ (/
+/^ BUFx[0-9a-z]*_ASAP7_75t_[A-Z]* output[0-9]* (\.A(/{
+N
+s/\.Y(scan_out\[[0-9]*\])/.Y()/
+/\.Y(xb_valid))/s/^ BUFx[0-9a-z]*_ASAP7_75t_\([A-Z]*\)/ INVx2_ASAP7_75t_\1/
+}
