@@ -88,6 +88,82 @@ module counters_tb;
     end
   endtask
 
+  // flags as the increments from reset would leave them
+  logic [63:0] value;
+  logic        low_full;
+  logic        middle_full;
+  logic        high_full;
+
+  task preset_upper(input logic [63:0] preset);
+    value = preset;
+    low_full = (preset[15:0] == 16'hFFFF);
+    middle_full = (preset[31:16] == 16'hFFFF);
+    high_full = (preset[47:32] == 16'hFFFF);
+    force dut.g_counter[2].count_q = value;
+    force dut.g_counter[3].count_q = value;
+    force dut.g_counter[5].count_q = value;
+    force dut.g_counter[2].low_full_q = low_full;
+    force dut.g_counter[3].low_full_q = low_full;
+    force dut.g_counter[5].low_full_q = low_full;
+    force dut.g_counter[2].middle_full_q = middle_full;
+    force dut.g_counter[3].middle_full_q = middle_full;
+    force dut.g_counter[5].middle_full_q = middle_full;
+    force dut.g_counter[2].high_full_q = high_full;
+    force dut.g_counter[3].high_full_q = high_full;
+    force dut.g_counter[5].high_full_q = high_full;
+    @(negedge clk);
+    release dut.g_counter[2].count_q;
+    release dut.g_counter[3].count_q;
+    release dut.g_counter[5].count_q;
+    release dut.g_counter[2].low_full_q;
+    release dut.g_counter[3].low_full_q;
+    release dut.g_counter[5].low_full_q;
+    release dut.g_counter[2].middle_full_q;
+    release dut.g_counter[3].middle_full_q;
+    release dut.g_counter[5].middle_full_q;
+    release dut.g_counter[2].high_full_q;
+    release dut.g_counter[3].high_full_q;
+    release dut.g_counter[5].high_full_q;
+    expected[2] = value;
+    expected[3] = value;
+    expected[5] = value;
+  endtask
+
+  // each flag says that the part it describes is all ones, in every cycle
+  task automatic check_flags(input string where);
+    logic [2:0] flags [8];
+    logic [63:0] count [8];
+    flags[2] = {dut.g_counter[2].high_full_q, dut.g_counter[2].middle_full_q, dut.g_counter[2].low_full_q};
+    flags[3] = {dut.g_counter[3].high_full_q, dut.g_counter[3].middle_full_q, dut.g_counter[3].low_full_q};
+    flags[5] = {dut.g_counter[5].high_full_q, dut.g_counter[5].middle_full_q, dut.g_counter[5].low_full_q};
+    foreach (flags[k]) begin
+      if (k == 2 || k == 3 || k == 5) begin
+        count[k] = cnt_value[64*k +: 64];
+        if (flags[k] != {count[k][47:32] == 16'hFFFF, count[k][31:16] == 16'hFFFF, count[k][15:0] == 16'hFFFF}) begin
+          $display("ERROR: %s counter %0d at %h has flags %b", where, k, count[k], flags[k]);
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  task automatic count_upper(input int events_count, input string where);
+    repeat (events_count) begin
+      @(negedge clk);
+      check_flags(where);
+      events = 8'h2C;
+      expected[2]++;
+      expected[3]++;
+      expected[5]++;
+    end
+    @(negedge clk);
+    events = '0;
+    repeat (3) begin
+      @(negedge clk);
+      check_flags(where);
+    end
+  endtask
+
   initial begin
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -128,6 +204,16 @@ module counters_tb;
     @(negedge clk);
     events = '0;
     check_counts("across bit 32");
+
+    // carry into the top word
+    // The upper-half compares of counters 2, 3 and 5 are passed from a state that increments alone reach,
+    // first past bit 32 with bits 47:32 at FFFE, then past bit 48.
+    preset_upper(64'h0000_FFFE_FFFF_FFFD);
+    count_upper(6, "across bit 32 below the top word");
+    check_counts("across bit 32 below the top word");
+    preset_upper(64'h0000_FFFF_FFFF_FFFD);
+    count_upper(6, "across bit 48");
+    check_counts("across bit 48");
 
     // first fault kept, later ones ignored
     report_fault(3);
