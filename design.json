@@ -90,7 +90,9 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_random +seed=3",
-      "+test=latency"
+      "+test=latency",
+      "+test=high_row",
+      "+test=startup_command"
     ]
   },
   "spec": "doc/interface.rst",
