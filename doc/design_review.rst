@@ -201,3 +201,71 @@ reset-check``.
        cycle.
      - model/pipeline.m, variant "no dependency bypass" (dependency on an earlier posted write)
      - pass; the variant fails as it must
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws its mutants from a netlist of the RTL, in which one RTL line can stand for
+several nets, so a mutant can reach a single branch of a line. Five survivors of the r06 draw are not caught
+by the bench of commit a5fb417. Each was read off the mutated netlist and applied by hand to a copy of the
+RTL. The copies of survivors 8 and 95 were run in Verilator with the whole bench list of commit 3afd482,
+which adds ``+test=high_row`` and ``+test=startup_command``, and no run fails. The copies of the three
+counter survivors were run in the counters unit bench. Four of the mutants cannot change a port in any
+sequence that the interface specification allows, and the fifth needs 2^48 walks. All five stay listed as
+survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 36 30
+
+   * - survivor
+     - mutation in the netlist
+     - why no port shows it
+     - cases run
+   * - 95 (control)
+     - Row 50's S5 select is inverted only where it blocks the last branch of the row state, the return
+       from REPLAY to WAIT on a revert broadcast. Row 50 then stays in REPLAY when a command reverts its
+       walk, and it would take WAIT in place of its verdict if a revert met its own S5 write.
+     - WAIT and REPLAY differ in nothing that leaves the scoreboard. Neither asks for a release or is
+       marked by a command, and a row leaves both only by its S5 write, a free or a new allocation. Replays
+       stop in the first drain cycle of a command and a pop reaches S5 five cycles later, while the first
+       revert reaches the scoreboard nine cycles after the command starts. A revert therefore comes at
+       least four cycles after the last replay's S5 write, and 4 cycles is the least seen in the
+       ``invalidate`` and ``high_row`` runs.
+     - ``high_row`` holds 50 hits at ``xb_ready`` with an unsupported request and then a write fault in
+       row 50, and parks 55 misses of one page whose walk is answered 0 to 15 cycles before a page
+       command. In 13 of the 16 settings row 50 went back from REPLAY to WAIT, as a print added to one
+       build showed. The run passes on the mutated copy. A copy that writes row 50's verdict whenever the row is
+       not selected, as the survivor's text can be read, fails every run during power-up with a TLP on
+       ``xb_`` that no request asked for.
+   * - 8
+     - ``state[0]`` reads as 0 in the idle test of the sweep report bit, so a sweep start in SWEEP_CLEAR
+       would also set ``sweep_reports``.
+     - Only the start-up sweep runs in SWEEP_CLEAR with ``sweep_reports`` at 0, and no sweep starts in
+       it. The invalidation sequencer starts a command only with ``core_ready``, which is set a cycle
+       after the IOTLB has left the start-up sweep, and its sweep start follows eight cycles later at the
+       earliest (9 cycles after the IOTLB went idle in the ``invalidate`` and ``startup_command`` runs).
+       The IOTLB leaves idle only on a sweep start, and after the first one ``sweep_reports`` is 1 in both
+       designs. The RTL's assertion that no sweep starts while the IOTLB is busy holds in every run.
+     - ``startup_command`` writes kind 1 commands 0 to 299 cycles after a core reset and 0 to 199 cycles
+       before one. Each must complete once and at least two sweeps (512 cycles) after the release. The run
+       passes on the mutated copy. With the ``core_ready`` condition also taken out of the command start and
+       the assertions off, the mutated copy fails it, because a command kept over the reset completes with
+       the start-up sweep 266 cycles after the release. The same copy without the mutant never completes
+       that command.
+   * - 13, 108
+     - The compare of bits 47:32 with FFFE, which sets the high flag on a carry out of bits 31:0, uses
+       FBFE in counter 5 (13) or is inverted in counter 2 (108).
+     - The flag is wrong only until the counter's next event, which sets it from bits 47:32 again. The top
+       part counts only on an event that finds the low flag set, that is 65,535 events after a carry out
+       of bits 31:0 at the earliest, so the wrong flag is never used and the counts are equal in every
+       cycle.
+     - The counters unit bench now checks every flag against its part at each event near bits 32 and 48.
+       It fails on both copies with a wrong high flag at 0000FFFF00000000, and their counts are right.
+   * - 93 (control)
+     - The high flag of counter 3 (walks issued) is held at 0, so bits 63:48 never count.
+     - The counters are read only and cleared only by a core reset, so the first wrong value follows the
+       2^48th walk. That takes at least 2^48 core cycles, 71 hours at 1.1 GHz, and Verilator runs this
+       bench at 10 us of simulated time per second at best, which makes about 800 years.
+     - The counters unit bench sets the counter just below bit 48 and counts past it. It fails on the
+       copy, which reads 3 in place of 2^48 + 3.
