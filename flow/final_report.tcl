@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
+check_annotation final_${mode}_$::env(FLOW_CORNERS)
 set report $build/reports/final_${mode}_$::env(FLOW_CORNERS)_timing.rpt
 report_clock_skew -digits 1 > $report
 report_clock_latency -digits 1 >> $report

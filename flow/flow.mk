@@ -78,7 +78,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 # The kit has no layout for its fake memories, so their cells stay empty in the GDS.
 GDS_ALLOW_EMPTY ?= fake.*
 
-.PHONY: cts route final gds
+.PHONY: cts route final gds check-final-cases
 
 cts: $(FLOW_BUILD)/10_cts.odb
 route: $(FLOW_BUILD)/12_detail_route.odb
@@ -125,6 +125,17 @@ $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
 	$(call run_layout,flow/finish.tcl,,13_final)
 	$(foreach corner,$(REPAIR_CORNERS),$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),\
 		$(call run_layout,flow/final_report.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(sdc),13_final_$(notdir $(basename $(sdc)))_$(corner));))
+
+# The final report's check of parasitics must stop it on each bad input kept in tests/cases.
+FINAL_CASES := annotation_unwired_net
+final_case_line_annotation_unwired_net := ^FAIL annotation case:
+
+check-final-cases: $(FLOW_BUILD)/13_final.odb
+	@$(foreach case,$(FINAL_CASES),\
+	if $(FLOW_ENV) FLOW_CORNERS=fast FLOW_CASE=tests/cases/$(case).tcl $(PNR_RUN) flow/final_case.tcl \
+		> $(FLOW_BUILD)/logs/final_case_$(case).log 2>&1; then \
+		echo "the final report passed tests/cases/$(case).tcl"; exit 1; \
+	else grep -m1 '$(final_case_line_$(case))' $(FLOW_BUILD)/logs/final_case_$(case).log || exit 1; fi;)
 
 $(FLOW_BUILD)/final/final.def: $(FLOW_BUILD)/13_final.odb
 

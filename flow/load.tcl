@@ -57,3 +57,48 @@ proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
 }
+
+# parasitics of every loaded net
+# A driver that the extraction left without parasitics is timed on an ideal wire. One whose net has no load
+# has no wire to extract (the unread bits of the IOTLB words, for one) and is only counted. Any other stops the
+# stage, and so does a line of the report that can't be read.
+proc check_annotation {name} {
+    set report $::build/reports/${name}_annotation.rpt
+    file delete $report
+    report_parasitic_annotation -report_unannotated > $report
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+
+    set pins {}
+    set counts {}
+    set expected 0
+    foreach line $lines {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            if {$expected} { error "annotation: [llength $pins] pins listed where more were counted in $report" }
+            dict set counts $kind $count
+            set expected $count
+        } elseif {$expected && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend pins $pin
+            incr expected -1
+        } else {
+            error "annotation: unread line in $report: $line"
+        }
+    }
+    if {$expected || [dict size $counts] != 2} { error "annotation: report $report is incomplete" }
+
+    set unloaded 0
+    set loaded {}
+    foreach pin $pins {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set sinks [concat [get_pins -of_objects $net -filter "direction == input"] \
+            [get_ports -of_objects $net -filter "direction == output"]]
+        if {[llength $sinks]} { lappend loaded $pin } else { incr unloaded }
+    }
+    puts "annotation $name: [dict get $counts unannotated] drivers without parasitics,\
+[dict get $counts {partially unannotated}] in part, $unloaded of them on nets without load"
+    if {[llength $loaded]} {
+        puts "FAIL annotation $name: [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
+        error "loaded nets without parasitics, see $report"
+    }
+}

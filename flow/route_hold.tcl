@@ -8,11 +8,13 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
+check_annotation route_hold_before
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 # Only the ends that miss are repaired, because in shift an end that meets hold can lie on a setup path of func.
 repair_routed_hold $routed_hold_margin $rules $routed_setup_margin
 extract_parasitics -for_timing -ext_model_file $rules
+check_annotation route_hold
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 

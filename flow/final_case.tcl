@@ -1,0 +1,8 @@
+set input_db 13_final
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+# the checks of the final report on a bad input
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+source $::env(FLOW_CASE)
+check_annotation case
