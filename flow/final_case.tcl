@@ -6,3 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 source $::env(FLOW_CASE)
 check_annotation case
+set sdc $::env(FLOW_SDC)
+source [file join [file dirname [info script]] sram_hold.tcl]
+file delete $build/reports/case_sram_hold.rpt
+check_sram_hold $build/reports/case_sram_hold.rpt

@@ -17,3 +17,12 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
 report_design_area > $build/reports/final_area.rpt
 report_cell_usage >> $build/reports/final_area.rpt
+
+# hold at the SRAM inputs
+# The figures above are timed on the constraints alone, as sign-off reads them. At the fast corner the SRAM
+# inputs are timed once more with the margin of sram_hold.tcl.
+if {$::env(FLOW_CORNERS) eq "fast"} {
+    set sdc $::env(FLOW_SDC)
+    source [file join [file dirname [info script]] sram_hold.tcl]
+    check_sram_hold $report
+}

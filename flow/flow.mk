@@ -92,7 +92,7 @@ route_stamp = $(call stamp,$(FLOW_BUILD)/stamps/$(1) $(2) $(FLOW_COMMON) $(SHIFT
 # func and then, for hold alone, in shift. On the global routes shift comes first, because the func session
 # alone sees the setup paths that shift's hold buffers can slow.
 $(FLOW_BUILD)/stamps/10_cts: $(FLOW_BUILD)/9_detail_place.odb FORCE
-	$(call route_stamp,9_detail_place,flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl)
+	$(call route_stamp,9_detail_place,flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl flow/sram_hold.tcl)
 
 $(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/10_cts
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -101,7 +101,7 @@ $(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/stamps/10_cts
 	$(call run_layout,flow/cts_repair.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=10_cts_func FLOW_OUTPUT_DB=10_cts,10_cts)
 
 $(FLOW_BUILD)/stamps/11_global_route: $(FLOW_BUILD)/10_cts.odb FORCE
-	$(call route_stamp,10_cts,flow/global_route.tcl)
+	$(call route_stamp,10_cts,flow/global_route.tcl flow/sram_hold.tcl)
 
 $(FLOW_BUILD)/11_global_route.odb: $(FLOW_BUILD)/stamps/11_global_route
 	$(call run_layout,flow/global_route.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_SDC=$(SHIFT_SDC) FLOW_INPUT_DB=10_cts FLOW_OUTPUT_DB=11_global_route_shift,11_global_route_shift)
@@ -110,7 +110,7 @@ $(FLOW_BUILD)/11_global_route.odb: $(FLOW_BUILD)/stamps/11_global_route
 # The routed design is repaired for hold once more on extracted wires, with both modes at both corners in one
 # session, so that a hold buffer that one mode needs never costs setup in the other.
 $(FLOW_BUILD)/stamps/12_detail_route: $(FLOW_BUILD)/11_global_route.odb FORCE
-	$(call route_stamp,11_global_route,flow/detail_route.tcl flow/route_hold.tcl)
+	$(call route_stamp,11_global_route,flow/detail_route.tcl flow/route_hold.tcl flow/sram_hold.tcl)
 
 $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
 	$(call run_layout,flow/detail_route.tcl,FLOW_OUTPUT_DB=12_detail_route_wires,12_detail_route_wires)
@@ -119,16 +119,24 @@ $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
 # Fill and the final files, then timing on extracted wires for each mode and corner in a session of its own,
 # as sign-off reads it.
 $(FLOW_BUILD)/stamps/13_final: $(FLOW_BUILD)/12_detail_route.odb FORCE
-	$(call route_stamp,12_detail_route,flow/finish.tcl flow/final_report.tcl)
+	$(call route_stamp,12_detail_route,flow/finish.tcl flow/final_report.tcl flow/sram_hold.tcl)
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
 	$(call run_layout,flow/finish.tcl,,13_final)
 	$(foreach corner,$(REPAIR_CORNERS),$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),\
 		$(call run_layout,flow/final_report.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(sdc),13_final_$(notdir $(basename $(sdc)))_$(corner));))
 
+<<<<<<< Updated upstream
 # The final report's check of parasitics must stop it on each bad input kept in tests/cases.
 FINAL_CASES := annotation_unwired_net
 final_case_line_annotation_unwired_net := ^FAIL annotation case:
+=======
+# The final report's checks of parasitics and of hold at the SRAM inputs must stop it on each bad input kept
+# in tests/cases.
+FINAL_CASES := annotation_unwired_net sram_hold_margin_60
+final_case_line_annotation_unwired_net := ^FAIL annotation case:
+final_case_line_sram_hold_margin_60 := ^FAIL sram hold:
+>>>>>>> Stashed changes
 
 check-final-cases: $(FLOW_BUILD)/13_final.odb
 	@$(foreach case,$(FINAL_CASES),\

@@ -44,10 +44,13 @@ if {[llength $flow_modes]} {
     foreach sdc $flow_modes {
         set_mode [file rootname [file tail $sdc]]
         read_sdc $sdc
+        if {[info exists sram_hold]} { source [file join [file dirname [info script]] sram_hold.tcl] }
     }
     set_mode [file rootname [file tail [lindex $flow_modes 0]]]
 } else {
-    read_sdc $::env(FLOW_SDC)
+    set sdc $::env(FLOW_SDC)
+    read_sdc $sdc
+    if {[info exists sram_hold]} { source [file join [file dirname [info script]] sram_hold.tcl] }
 }
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
@@ -100,5 +103,36 @@ proc check_annotation {name} {
     if {[llength $loaded]} {
         puts "FAIL annotation $name: [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
         error "loaded nets without parasitics, see $report"
+    }
+}
+
+# hold at the SRAM inputs, once sram_hold.tcl has set the margin
+# The worst hold slack over the macros' data, address and enable inputs goes into the report, and a negative
+# one stops the stage.
+proc check_sram_hold {report} {
+    set worst_slack {}
+    set worst_pin {}
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} { error "no hold slack at [get_full_name $pin]" }
+        incr count
+        if {$worst_slack eq {} || $slack < $worst_slack} {
+            set worst_slack $slack
+            set worst_pin $pin
+        }
+    }
+    if {!$count} { error "no SRAM inputs found" }
+    set line [format "sram hold slack min %.1f at %s, %d inputs, margin %s ps" $worst_slack \
+        [get_full_name $worst_pin] $count $::sram_hold_margin]
+    puts $line
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+    report_checks -path_delay min -to $worst_pin -digits 1 >> $report
+    if {$worst_slack < 0} {
+        puts "FAIL sram hold: [format %.1f $worst_slack] ps at [get_full_name $worst_pin]"
+        error "hold at the SRAM inputs misses the margin, see $report"
     }
 }

@@ -1,5 +1,6 @@
 set input_db $::env(FLOW_INPUT_DB)
 set ::clock_tree_built 1
+set sram_hold 1
 source [file join [file dirname [info script]] load.tcl]
 
 # hold on extracted wires

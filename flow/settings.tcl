@@ -95,6 +95,9 @@ foreach vt {LVT RVT SLVT} {
 # timing repair, in ps
 set setup_margin 10
 set hold_margin 5
+# Hold kept at every SRAM input on top of the constraints, in the flow's own timing only, because the SRAM views
+# are typical and sign-off takes their hold as it stands at the fast corner.
+set sram_hold_margin 19
 
 # global route
 # A quarter off every layer left four edges over capacity in the egress rows under the payload columns.
