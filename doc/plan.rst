@@ -696,6 +696,103 @@ own beside the macro and balanced with the registers. The skew and slew measurem
 clock pins. Clock gates are ICG cells behind ``p2p_clock_gate``, with the test enable driven by
 ``scan_en`` at the row gates and by ``test_mode`` at the cfg gate.
 
+Margins
+-------
+
+The constraints hold the margins that sign-off times: each clock's setup uncertainty (table above) and 8 ps
+of hold uncertainty. The layout flow keeps more in its own timing, which sign-off never reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - margin
+     - value (ps)
+     - kept at
+   * - setup, repair after the tree and on the global routes
+     - 10
+     - every end
+   * - hold, repair after the tree and on the global routes
+     - 5
+     - every end that misses
+   * - setup and hold, repair of the routed design
+     - 10 and 6
+     - every end, for the difference from sign-off's extraction (run r06)
+   * - hold at the SRAM inputs
+     - 19
+     - data, address and enable inputs of the 26 macros
+
+SRAM hold
+~~~~~~~~~
+
+The SRAM views are typical only. Each asks 50 ps of hold at every data, address and enable input and gives
+218 ps from clock to read data, flat over clock and data slews of 9 to 227 ps. Sign-off takes these
+figures as they stand at every corner, so the hold that a real macro asks at FF is not timed. The margin
+is taken from the kit's own sequential cells, whose TT and FF views both exist: how far their hold
+requirements move between the two at the slews that the SRAM pins see.
+
+On the routed design of the r06 flow (commit 57ca38c, the flow's own extraction at FF), the 44 macro clock
+pins have slews of 14.2 to 16.2 ps. Of the 3,180 data, address and enable inputs, 1,252 are tied, and the
+others have slews of 10.4 ps (1st percentile) to 145.3 ps (99th) and at most 275.7 ps (an IOTLB tag
+``we_in``). Every hold arc of the sequential cells that the design uses (SDFHx1 to SDFHx4, DFFHQNx1,
+DLLx1 and the ICG cells, in each Vt flavour) was read from the TT and FF views and interpolated over those
+slews, as the timer does. The largest rises, and the clock-to-output of the commonest register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 12 12
+
+   * - cell, pin and arc
+     - data slew, clock slew (ps)
+     - condition
+     - TT (ps)
+     - FF (ps)
+   * - SDFHx1_ASAP7_75t_R, SE falling, hold
+     - 275.7, 14.2
+     - D, not SI
+     - -71.0
+     - -52.1
+   * - ICGx5p33DC_ASAP7_75t_R, ENA rising, hold
+     - 275.7, 16.2
+     - not SE
+     - -46.0
+     - -30.0
+   * - SDFHx4_ASAP7_75t_R, SI rising, hold
+     - 275.7, 14.2
+     - D and SE
+     - -38.2
+     - -24.8
+   * - SDFHx3_ASAP7_75t_R, D rising, hold
+     - 275.7, 14.2
+     -
+     - -37.5
+     - -24.7
+   * - SDFHx1_ASAP7_75t_R, SE falling, hold, at the 99th percentile of data slew
+     - 145.3, 14.2
+     - D, not SI
+     - -56.1
+     - -40.7
+   * - SDFHx1_ASAP7_75t_R, CLK to QN rising, 5.76 fF
+     - clock 15
+     -
+     - 77.8
+     - 55.4
+
+The clock-to-output falls to 0.71 of its TT value at FF, and the negative holds shrink by about the same
+share, so the largest rise is 18.9 ps, on the scan enable of a register at the steepest data slew. A
+positive hold would fall by that share instead, but the SRAM view does not say how its 50 ps splits between
+the clock and data paths inside the macro, so no credit is taken for that. The margin is therefore the
+largest rise of any hold arc over the whole range of slews seen, 18.9 ps, rounded up to 19 ps. The flow
+times the SRAM inputs against 69 ps of hold at FF.
+
+The margin is added to the hold uncertainty at each macro clock pin (27 ps in place of 8) by a file that
+the flow's repairs after the tree, on the global routes and on the routed design source after the
+constraints. It changes hold at the macro inputs alone, not setup and not the paths that the macros
+launch. Sign-off reads the constraints without it. The repairs time both corners of a mode in one
+session, so the margin counts at SS too, where SRAM hold had 68.7 ps of slack in the r06 flow and does not
+bind. The final report times the inputs at FF once more with the margin and stops the flow where one
+misses it.
+
 Scan
 ----
 
