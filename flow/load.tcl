@@ -44,10 +44,13 @@ if {[llength $flow_modes]} {
     foreach sdc $flow_modes {
         set_mode [file rootname [file tail $sdc]]
         read_sdc $sdc
+        if {[info exists sram_hold]} { source [file join [file dirname [info script]] sram_hold.tcl] }
     }
     set_mode [file rootname [file tail [lindex $flow_modes 0]]]
 } else {
-    read_sdc $::env(FLOW_SDC)
+    set sdc $::env(FLOW_SDC)
+    read_sdc $sdc
+    if {[info exists sram_hold]} { source [file join [file dirname [info script]] sram_hold.tcl] }
 }
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
@@ -56,4 +59,80 @@ set dbu [$block getDefUnits]
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
+}
+
+# parasitics of every loaded net
+# A driver that the extraction left without parasitics is timed on an ideal wire. One whose net has no load
+# has no wire to extract (the unread bits of the IOTLB words, for one) and is only counted. Any other stops the
+# stage, and so does a line of the report that can't be read.
+proc check_annotation {name} {
+    set report $::build/reports/${name}_annotation.rpt
+    file delete $report
+    report_parasitic_annotation -report_unannotated > $report
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+
+    set pins {}
+    set counts {}
+    set expected 0
+    foreach line $lines {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            if {$expected} { error "annotation: [llength $pins] pins listed where more were counted in $report" }
+            dict set counts $kind $count
+            set expected $count
+        } elseif {$expected && [regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend pins $pin
+            incr expected -1
+        } else {
+            error "annotation: unread line in $report: $line"
+        }
+    }
+    if {$expected || [dict size $counts] != 2} { error "annotation: report $report is incomplete" }
+
+    set unloaded 0
+    set loaded {}
+    foreach pin $pins {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set sinks [concat [get_pins -of_objects $net -filter "direction == input"] \
+            [get_ports -of_objects $net -filter "direction == output"]]
+        if {[llength $sinks]} { lappend loaded $pin } else { incr unloaded }
+    }
+    puts "annotation $name: [dict get $counts unannotated] drivers without parasitics,\
+[dict get $counts {partially unannotated}] in part, $unloaded of them on nets without load"
+    if {[llength $loaded]} {
+        puts "FAIL annotation $name: [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
+        error "loaded nets without parasitics, see $report"
+    }
+}
+
+# hold at the SRAM inputs, once sram_hold.tcl has set the margin
+# The worst hold slack over the macros' data, address and enable inputs goes into the report, and a negative
+# one stops the stage.
+proc check_sram_hold {report} {
+    set worst_slack {}
+    set worst_pin {}
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack]} { error "no hold slack at [get_full_name $pin]" }
+        incr count
+        if {$worst_slack eq {} || $slack < $worst_slack} {
+            set worst_slack $slack
+            set worst_pin $pin
+        }
+    }
+    if {!$count} { error "no SRAM inputs found" }
+    set line [format "sram hold slack min %.1f at %s, %d inputs, margin %s ps" $worst_slack \
+        [get_full_name $worst_pin] $count $::sram_hold_margin]
+    puts $line
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+    report_checks -path_delay min -to $worst_pin -digits 1 >> $report
+    if {$worst_slack < 0} {
+        puts "FAIL sram hold: [format %.1f $worst_slack] ps at [get_full_name $worst_pin]"
+        error "hold at the SRAM inputs misses the margin, see $report"
+    }
 }
