@@ -231,8 +231,8 @@ compared with their sources, byte for byte and equal, and the LEF's size (252.72
   the slow one.
 - OpenSTA linked the netlist with the kit's Liberty and read each SPEF and the func SDC. Its worst slack
   agrees with the flow's final report to within 0.5 ps (table below). It found 101 drivers without
-  parasitics: 100 SRAM read outputs (``rd_out``) of the IOTLB, whose nets are routed but absent from the
-  SPEF, and one unconnected adder output.
+  parasitics: 100 IOTLB read-output bits (``rd_out``) that the RTL never reads, whose nets hold the macro
+  pin alone with no load and no wire, and one unconnected adder output.
 - The GDS, netlist and SDC files are equal to their sources, byte for byte.
 
 .. list-table::
