@@ -126,17 +126,11 @@ $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
 	$(foreach corner,$(REPAIR_CORNERS),$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),\
 		$(call run_layout,flow/final_report.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(sdc),13_final_$(notdir $(basename $(sdc)))_$(corner));))
 
-<<<<<<< Updated upstream
-# The final report's check of parasitics must stop it on each bad input kept in tests/cases.
-FINAL_CASES := annotation_unwired_net
-final_case_line_annotation_unwired_net := ^FAIL annotation case:
-=======
 # The final report's checks of parasitics and of hold at the SRAM inputs must stop it on each bad input kept
 # in tests/cases.
 FINAL_CASES := annotation_unwired_net sram_hold_margin_60
 final_case_line_annotation_unwired_net := ^FAIL annotation case:
 final_case_line_sram_hold_margin_60 := ^FAIL sram hold:
->>>>>>> Stashed changes
 
 check-final-cases: $(FLOW_BUILD)/13_final.odb
 	@$(foreach case,$(FINAL_CASES),\
