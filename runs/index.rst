@@ -95,6 +95,15 @@ run r06 (``signoff run --record``), as the sign-off command wrote them.
      -
      -
      -
+   * - r09 SRAM hold margin
+     - d56f15c
+     - GDS, sign-off slack and electrical only
+     - +1.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - not read
 
 Records
 -------
@@ -110,3 +119,4 @@ Records
    r06_second_signoff
    r07_idle_compare
    r08_unknown_start
+   r09_sram_hold_margin
