@@ -139,22 +139,29 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/13_final.odb flow/routed_picture.tcl
 		$(OPENROAD) -exit -no_init flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
 
 # hand-off views
-# Each view has a stamp of its own, so it is redone when the content of its own inputs changes. The timing
-# models come from a copy of the func constraints without set_driving_cell, because the model would otherwise
-# count the port's driver into every arc. Each corner is written in a session of its own, so that the fast
-# model keeps its own clock-to-output.
+# Each view has a stamp of its own, so it is redone when the content of its own inputs changes. Every corner
+# is written in a session of its own, so that the fast model keeps its own clock-to-output. The timing models
+# come from the hand-off func constraints without set_driving_cell, because the model would otherwise count
+# the port's driver into every arc.
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_CORNERS ?= slow fast
+HANDOFF_CORNERS ?= slow typical fast
+HANDOFF_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
+HANDOFF_FUNC_SDC := $(HANDOFF)/helmsley_p2p_$(notdir $(FLOW_SDC))
 HANDOFF_MODEL_SDC := $(FLOW_BUILD)/timing_model/$(notdir $(FLOW_SDC))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/helmsley_p2p,.gds .v .lef) \
-	$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc))) \
+HANDOFF_LAYOUT := $(FLOW_BUILD)/13_final.odb flow/handoff_corners.tcl $(FLOW_COMMON)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/helmsley_p2p,.gds .v _scan_chains.txt .lef) \
+	$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(corner).spef $(HANDOFF)/helmsley_p2p_$(corner).lib)
+FINAL_SLACK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
+	$(FLOW_BUILD)/reports/final_slack_$(notdir $(basename $(sdc)))_$(corner).rpt))
 
-.PHONY: handoff
+.PHONY: handoff final-slack check-handoff
 
 handoff: $(HANDOFF_FILES)
+final-slack: $(FINAL_SLACK_FILES)
 
 $(FLOW_BUILD)/final/final.v: $(FLOW_BUILD)/13_final.odb
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/13_final.odb
 
 # copies
 define handoff_copy_rules
@@ -168,38 +175,67 @@ endef
 
 $(eval $(call handoff_copy_rules,$(FLOW_BUILD)/final/final.gds,$(HANDOFF)/helmsley_p2p.gds))
 $(eval $(call handoff_copy_rules,$(FLOW_BUILD)/final/final.v,$(HANDOFF)/helmsley_p2p.v))
-$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),$(eval $(call handoff_copy_rules,$(sdc),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc)))))
+$(eval $(call handoff_copy_rules,$(FLOW_BUILD)/scan_chains.txt,$(HANDOFF)/helmsley_p2p_scan_chains.txt))
 
 # abstract
 $(FLOW_BUILD)/stamps/handoff_lef: $(FLOW_BUILD)/13_final.odb FORCE
-	$(call stamp,$(FLOW_BUILD)/13_final.odb flow/handoff_abstract.tcl $(FLOW_COMMON),)
+	$(call stamp,$(HANDOFF_LAYOUT) flow/handoff_abstract.tcl,)
 
 $(HANDOFF)/helmsley_p2p.lef: $(FLOW_BUILD)/stamps/handoff_lef
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	$(call run_layout,flow/handoff_abstract.tcl,HANDOFF_LEF=$@,handoff_lef)
 
-# constraints of the timing models
-$(FLOW_BUILD)/stamps/handoff_model_sdc: $(FLOW_SDC) FORCE
-	$(call stamp,$(FLOW_SDC),)
+# constraints
+# Each mode's file is written with the port references of the routed layout resolved, so that it reads
+# without the sign-off helper.
+define handoff_sdc_rules
+$(FLOW_BUILD)/stamps/handoff_sdc_$(2): $(FLOW_BUILD)/13_final.odb FORCE
+	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/handoff_sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_CORNERS))
+
+$(HANDOFF)/helmsley_p2p_$(2).sdc: $(FLOW_BUILD)/stamps/handoff_sdc_$(2)
+	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
+	$$(call run_layout,flow/handoff_sdc.tcl,FLOW_CORNERS='$(HANDOFF_CORNERS)' FLOW_SDC=$(1) HANDOFF_SDC=$$@,handoff_sdc_$(2))
+endef
+
+$(foreach sdc,$(HANDOFF_SDCS),$(eval $(call handoff_sdc_rules,$(sdc),$(notdir $(basename $(sdc))))))
+
+$(FLOW_BUILD)/stamps/handoff_model_sdc: $(HANDOFF_FUNC_SDC) FORCE
+	$(call stamp,$(HANDOFF_FUNC_SDC),)
 
 $(HANDOFF_MODEL_SDC): $(FLOW_BUILD)/stamps/handoff_model_sdc
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $(FLOW_SDC) > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_FUNC_SDC) > $@
 
 # parasitics and timing models
+# An extraction that leaves a loaded net out fails its corner, and the incomplete file stays beside the view.
 define handoff_corner_rules
 $(FLOW_BUILD)/stamps/handoff_spef_$(1): $(FLOW_BUILD)/13_final.odb FORCE
-	$$(call stamp,$(FLOW_BUILD)/13_final.odb $(PLATFORM_DIR)/rcx_patterns.rules flow/handoff_spef.tcl $(FLOW_COMMON),$(1))
+	$$(call stamp,$(HANDOFF_LAYOUT) $(PLATFORM_DIR)/rcx_patterns.rules flow/handoff_spef.tcl,$(1))
 
 $(HANDOFF)/helmsley_p2p_$(1).spef: $(FLOW_BUILD)/stamps/handoff_spef_$(1)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
 	$$(call run_layout,flow/handoff_spef.tcl,FLOW_CORNERS=$(1) HANDOFF_SPEF=$$@,handoff_spef_$(1))
 
 $(FLOW_BUILD)/stamps/handoff_lib_$(1): $(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) FORCE
-	$$(call stamp,$(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) flow/handoff.tcl flow/settings.tcl flow/load.tcl,$(1))
+	$$(call stamp,$(HANDOFF_LAYOUT) $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) flow/handoff.tcl,$(1))
 
 $(HANDOFF)/helmsley_p2p_$(1).lib: $(FLOW_BUILD)/stamps/handoff_lib_$(1)
 	$$(call run_layout,flow/handoff.tcl,FLOW_CORNERS=$(1) FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF)/helmsley_p2p_$(1).spef HANDOFF_LIBERTY=$$@,handoff_lib_$(1))
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(corner))))
+
+# final slack of the flow
+# The worst setup and hold slack of each mode and corner on the flow's own extraction, which the read-back of
+# the views must meet.
+define final_slack_rules
+$(FLOW_BUILD)/stamps/final_slack_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
+	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/final_slack.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
+
+$(FLOW_BUILD)/reports/final_slack_$(2)_$(3).rpt: $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3)
+	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
+	$$(call run_layout,flow/final_slack.tcl,FLOW_CORNERS=$(3) FLOW_SDC=$(1) FINAL_SLACK=$$@,final_slack_$(2)_$(3))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
+	$(eval $(call final_slack_rules,$(sdc),$(notdir $(basename $(sdc))),$(corner)))))

@@ -1,5 +1,5 @@
+source [file join [file dirname [info script]] handoff_corners.tcl]
 set input_db 13_final
-set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 read_spef $::env(HANDOFF_SPEF)

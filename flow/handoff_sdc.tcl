@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] handoff_corners.tcl]
+set input_db 13_final
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+# The port budgets count from the register nearest the mean clock arrival. It is chosen here on extracted wires
+# with every corner of the hand-off loaded, so that one file serves them all, and written as a plain pin.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+set source_sdc $::env(FLOW_SDC)
+set stream [open $source_sdc]
+set lines [split [read $stream] \n]
+close $stream
+
+set output [list "# $source_sdc for the routed layout, with each port reference resolved to a register pin"]
+set references {}
+set command ""
+foreach line $lines {
+    append command $line \n
+    if {![info complete $command]} continue
+    set text [string trimright $command]
+    set command ""
+
+    # the helper and the tree flag
+    if {[regexp {^\s*source\s+\S*sdc\.tcl$} $text]} continue
+    if {[regexp {^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{(.*)\}$} $text -> body]} {
+        foreach body_line [split [string trim $body] \n] { lappend output [string trim $body_line] }
+        continue
+    }
+
+    # mean arrivals
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $text -> name clock]} {
+        set words [at_mean_arrival $clock]
+        if {[llength $words] != 4 || [lindex $words 0] ne "-clock" || [lindex $words 2] ne "-reference_pin"} {
+            error "at_mean_arrival $clock gave '$words', not a clock and a reference pin"
+        }
+        set pin [get_full_name [lindex $words 3]]
+        puts "reference of $clock: $pin"
+        dict set references $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
+        continue
+    }
+    dict for {name words} $references {
+        set text [string map [list "{*}\$$name" $words] $text]
+    }
+    lappend output $text
+}
+
+set result [string trimright [join $output \n]]
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {\{\*\}} {^\s*source\s}} {
+    if {[regexp -line -- $pattern $result]} { error "'$pattern' is left in the constraints of $source_sdc" }
+}
+
+set target $::env(HANDOFF_SDC)
+set stream [open $target.part w]
+puts $stream $result
+close $stream
+file rename -force $target.part $target
+puts "wrote $target: [dict size $references] port references resolved"
