@@ -3,9 +3,15 @@ set input_db 13_final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
+# The mode's constraints are read only once the wires are extracted, so that each port budget counts from the
+# register nearest the mean arrival of the extracted tree, as sign-off takes it. The final report reads them
+# before extraction, which chose another register and read setup 1.3 ps above sign-off on run r06.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set sdc $::env(FINAL_SLACK_SDC)
+read_sdc $sdc
+
 set stream [open $::env(FINAL_SLACK) w]
-puts $stream "mode [file rootname [file tail $::env(FLOW_SDC)]]"
+puts $stream "mode [file rootname [file tail $sdc]]"
 puts $stream "corner $::env(FLOW_CORNERS)"
 puts $stream [format "setup_ps %.3f" [worst_slack -max]]
 puts $stream [format "hold_ps %.3f" [worst_slack -min]]

@@ -234,7 +234,7 @@ $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
 
 $(FLOW_BUILD)/reports/final_slack_$(2)_$(3).rpt: $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
-	$$(call run_layout,flow/final_slack.tcl,FLOW_CORNERS=$(3) FLOW_SDC=$(1) FINAL_SLACK=$$@,final_slack_$(2)_$(3))
+	$$(call run_layout,flow/final_slack.tcl,FLOW_CORNERS=$(3) FLOW_SDC=/dev/null FINAL_SLACK_SDC=$(1) FINAL_SLACK=$$@,final_slack_$(2)_$(3))
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
