@@ -239,3 +239,24 @@ endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
 	$(eval $(call final_slack_rules,$(sdc),$(notdir $(basename $(sdc))),$(corner)))))
+
+# read-back
+# Every view is read back in sessions of its own and held to the layout and the flow's final slack. The bad
+# views come first: a SPEF with one loaded net left out and an abstract with one pin left out must each fail.
+HANDOFF_CHECK := $(FLOW_BUILD)/checks/handoff
+
+define handoff_bad_case
+	@rm -rf $(HANDOFF_CHECK)/$(1) && mkdir -p $(HANDOFF_CHECK)/$(1)
+	@for view in $(HANDOFF_FILES); do ln -s $$(realpath $$view) $(HANDOFF_CHECK)/$(1)/; done
+	@rm $(HANDOFF_CHECK)/$(1)/$(notdir $(2))
+	awk -f tests/cases/handoff_$(1).awk $(2) > $(HANDOFF_CHECK)/$(1)/$(notdir $(2))
+	@if $(3) bash scripts/check_handoff.sh $(HANDOFF_CHECK)/$(1) $(FLOW_BUILD) $(HANDOFF_CHECK)/$(1)_run \
+		> $(HANDOFF_CHECK)/$(1).log 2>&1; then \
+		echo "check_handoff passed tests/cases/handoff_$(1).awk"; exit 1; \
+	else grep "$(4)" $(HANDOFF_CHECK)/$(1).log; fi
+endef
+
+check-handoff: $(HANDOFF_FILES) $(FINAL_SLACK_FILES)
+	$(call handoff_bad_case,spef_cut_net,$(HANDOFF)/helmsley_p2p_slow.spef,CHECK_CORNERS=slow CHECK_MODES=func CHECK_PARTS=timing,^FAIL spef func slow: 1 loaded nets)
+	$(call handoff_bad_case,lef_cut_pin,$(HANDOFF)/helmsley_p2p.lef,CHECK_PARTS=lef,^FAIL lef signal pins: 1641 in the LEF)
+	bash scripts/check_handoff.sh $(HANDOFF) $(FLOW_BUILD) $(HANDOFF_CHECK)/views
