@@ -4,7 +4,7 @@ set work $::env(CHECK_WORK)
 set corner $::env(CHECK_CORNER)
 set phase $::env(CHECK_PHASE)
 set figures $work/liberty_${corner}_block.tsv
-set wrapper $work/liberty_wrapper.v
+set wrapper $work/liberty_${corner}_wrapper.v
 
 proc fail {text} {
     puts "FAIL liberty $::corner $text"
@@ -296,9 +296,10 @@ foreach kind {setup hold out} {
 
 # figures
 # The model holds the timer's own figures: a setup margin at zero slew is its table's first entry, and a
-# clock-to-output at 4 fF lies between the first two load points, where the delay is linear in load to well
-# under a picosecond. What is left is the rounding of the file (0.01 ps) and the difference between the flow's
-# extraction in the writing session and the SPEF read here, which stayed within 0.5 ps of slack on run r05.
+# clock-to-output at 4 fF lies between the first two load points, where the delay is close to linear in
+# load. The model was written from the same SPEF, so what is left is that interpolation, the rounding of the
+# file (0.01 ps) and the difference between the two timers, each well under 1 ps. A model made from other
+# constraints, at another corner or with the port's driver counted in errs by far more.
 set tolerance 1.0
 foreach kind {setup out} {
     set worst 0.0
