@@ -9,66 +9,8 @@ Clocks
 ------
 
 ``core_clk`` (1.1 GHz) comes from the SoC clock generator, ``pcie_clk`` (1.0 GHz) from the root-port
-controller, and ``scan_clk`` (200 MHz) from the test controller. cfg_clk is made inside the block and has no
-port. The AXI4-Lite master runs on ``core_clk`` and uses ``cfg_phase`` as a clock enable. It samples the
-``axi_`` outputs and changes its own ``axi_`` outputs only on the ``core_clk`` rising edge that ends a
-cycle in which ``cfg_phase`` is high. The master must follow ``cfg_phase`` in every cycle rather than count
-cycles itself, because one low phase of cfg_clk is stretched by a core cycle when the core reset is
-released. Paths between the master and the ``axi_`` ports are then two-cycle paths of ``core_clk`` in the
-master's constraints.
-
-Resets
-------
-
-All three resets are asynchronous and active low. At power-up they are asserted together, with every
-clock running, and ``cfg_rst_n`` is released at least 16 cfg_clk cycles (32 ``core_clk`` cycles) after
-``core_rst_n``. Each reset is held low for at least 16 cycles of its own clock (cfg_clk for
-``cfg_rst_n``). The AXI4-Lite master is reset with ``cfg_rst_n``, the walker's link state for this port
-with ``core_rst_n``, and the root-port controller's link side with ``pcie_rst_n``, or else each neighbour
-must tolerate the block's reset behaviour alone. A reset of one domain drops the valid outputs of that
-domain on a clock edge, also without a transfer.
-
-Software waits for ``STATUS.core_ready`` (or simply for its first access to complete) after a core reset,
-and programs the slots and windows after a cfg reset, because slot valid bits, allowed-port masks and
-window enables are then 0.
-
-Walker
-------
-
-The walker must meet the walker obligations of the interface specification. Because the walker serves
-eight ports, a flush from this port discards only the answers to earlier requests of this port, and its
-flush answer comes after them. The walker must accept that ``ptw_req_valid`` falls without a transfer when
-a core reset takes effect, and it may withdraw the response that it presents in the cycle after it
-accepts a flush. The engine keeps ``ptw_rsp_ready`` high except in reset, during the start-up sweep and
-while an invalidation command runs until its IOTLB sweep ends (at most about 520 core cycles for a slot),
-so answers are not held for long.
-
-Crossbar
---------
-
-- A TLP that ends with an abort beat (``xb_abort`` = 1) is discarded, and the path to its target port is
-  freed.
-- An abort beat that arrives outside a TLP is ignored.
-- An abort beat ends whatever TLP is open from this engine, whatever its ``xb_port`` says.
-- ``xb_valid`` can be low between beats of one TLP, and can fall without a transfer at a core reset.
-  After that reset the first beat is an abort beat, which closes the TLP that was cut.
-
-Root-port controller
---------------------
-
-The controller holds ``rp_valid`` and the beat until ``rp_ready`` is high, sets ``rp_eop`` on the last
-beat that the length gives, and does not interleave TLPs. After a reset of either ingress side, the engine
-discards beats until the next ``rp_sop``, so a TLP that was cut must be sent again from its first beat.
-Beats that the engine accepts in the first cycles of a core reset are discarded too, and ``rp_ready``
-rises a few ``pcie_clk`` cycles after both sides are out of reset.
-
-Scan
-----
-
-In scan shift ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` runs. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is tied low until the chains are stitched after global
-placement. In functional operation ``test_mode`` and ``scan_en`` are held at 0. There is no capture mode,
-and the SRAM macros are not tested by scan.
+controller, and ``scan_clk`` (200 MHz) from the test controller. cfg_clk is made inside the block from
+``core_clk`` at half its rate and has no port.
 
 Pins
 ----
@@ -104,9 +46,6 @@ Pins
    * - top of the block, M9 mesh
      - ``VDD``, ``VSS``
      - M9
-
-The notch is left to the root-port controller's hard macro. The block routes no signal and places no
-cell or grid there.
 
 Supplies
 --------
@@ -171,17 +110,106 @@ AXI4-Lite. In func the scan ports (``scan_en``, ``scan_in``, ``scan_out``) keep 
 ``core_clk`` so that every port has a budget. In shift only ``scan_clk`` is defined, and every port is
 timed against it with 1000 ps outside.
 
+Top level
+---------
+
+The top level must keep each rule of this section. No other part of this document repeats them.
+
+Notch
+~~~~~
+
+The block is an L. Its bounding box is 252.72 um square, and the square of 126.36 um at its top right
+corner (the notch) is left to the root-port controller's hard macro. The block routes no signal and places
+no cell or grid in the notch. Its abstract is the whole bounding box with the notch obstructed on every
+metal layer, so the controller's macro overlaps the block's outline, and the top level must allow that
+overlap in its floorplan and in its checks. The ``rp_`` ports, ``pcie_clk`` and ``pcie_rst_n`` sit on the
+two inner edges of the notch.
+
+Root-port controller
+~~~~~~~~~~~~~~~~~~~~
+
+The controller holds ``rp_valid`` and the beat until ``rp_ready`` is high, sets ``rp_eop`` on the last
+beat that the length gives, and does not interleave TLPs. After a reset of either ingress side, the engine
+discards beats until the next ``rp_sop``, so a TLP that was cut must be sent again from its first beat.
+Beats that the engine accepts in the first cycles of a core reset are discarded too, and ``rp_ready``
+rises a few ``pcie_clk`` cycles after both sides are out of reset.
+
+Resets
+~~~~~~
+
+All three resets are asynchronous and active low. At power-up they are asserted together, with every
+clock running, and ``cfg_rst_n`` is released at least 16 cfg_clk cycles (32 ``core_clk`` cycles) after
+``core_rst_n``. Each reset is held low for at least 16 cycles of its own clock (cfg_clk for
+``cfg_rst_n``). The AXI4-Lite master is reset with ``cfg_rst_n``, the walker's link state for this port
+with ``core_rst_n``, and the root-port controller's link side with ``pcie_rst_n``, or else each neighbour
+must tolerate the block's reset behaviour alone. A reset of one domain drops the valid outputs of that
+domain on a clock edge, also without a transfer.
+
+Software waits for ``STATUS.core_ready`` (or simply for its first access to complete) after a core reset,
+and programs the slots and windows after a cfg reset, because slot valid bits, allowed-port masks and
+window enables are then 0.
+
+Walker
+~~~~~~
+
+The walker must meet the walker obligations of the interface specification. Because the walker serves
+eight ports, a flush from this port discards only the answers to earlier requests of this port, and its
+flush answer comes after them. The walker must accept that ``ptw_req_valid`` falls without a transfer when
+a core reset takes effect, and it may withdraw the response that it presents in the cycle after it
+accepts a flush. The engine keeps ``ptw_rsp_ready`` high except in reset, during the start-up sweep and
+while an invalidation command runs until its IOTLB sweep ends (at most about 520 core cycles for a slot),
+so answers are not held for long.
+
+Crossbar
+~~~~~~~~
+
+- A TLP that ends with an abort beat (``xb_abort`` = 1) is discarded, and the path to its target port is
+  freed.
+- An abort beat that arrives outside a TLP is ignored.
+- An abort beat ends whatever TLP is open from this engine, whatever its ``xb_port`` says.
+- ``xb_valid`` can be low between beats of one TLP, and can fall without a transfer at a core reset.
+  After that reset the first beat is an abort beat, which closes the TLP that was cut.
+
+AXI4-Lite master
+~~~~~~~~~~~~~~~~
+
+The AXI4-Lite master runs on ``core_clk`` and uses ``cfg_phase`` as a clock enable. It samples the
+``axi_`` outputs and changes its own ``axi_`` outputs only on the ``core_clk`` rising edge that ends a
+cycle in which ``cfg_phase`` is high. The master must follow ``cfg_phase`` in every cycle rather than count
+cycles itself, because one low phase of cfg_clk is stretched by a core cycle when the core reset is
+released. Paths between the master and the ``axi_`` ports are then two-cycle paths of ``core_clk`` in the
+master's constraints.
+
+Scan
+~~~~
+
+In scan shift ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` runs. The 16 chains run from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_out`` is tied low until the chains are stitched after global
+placement. In functional operation ``test_mode`` and ``scan_en`` are held at 0. There is no capture mode,
+and the SRAM macros are not tested by scan.
+
+The chains are listed in the hand-off file ``helmsley_p2p_scan_chains.txt``, one line a chain, in shift
+order from ``scan_in[i]`` to ``scan_out[i]`` and with each lockup latch named where it stands. Each
+register passes its inverted output to the next, and timing repair has put buffers and inverters into some
+links, so the polarity of a chain must be taken from the netlist.
+
+Shift must be timed with the clock gates passing ``scan_clk``. In shift ``test_mode`` holds the test enable
+of every clock gate at 1, and OpenSTA then passes no rising edge through the gate, so a top-level timer of
+that kind leaves the registers behind the gates untimed. The sign-off timer times them.
+
 Hand-off
 --------
 
-Chip integration takes the views that ``make handoff`` writes into ``$(FLOW_BUILD)/handoff/``. They are
-made from the final database (13_final.odb) and the final files of the routed run. Each view has a content
-stamp of its own and is rebuilt when the content of its inputs changes. The layout sessions run one after
-another with 4 threads each, and the whole target took about 70 s on the routed block.
+Chip integration takes the views that ``make handoff`` writes into ``$(FLOW_BUILD)/handoff/`` from the
+final database (13_final.odb) and the final files of whatever routed run the build folder holds. Each view
+has a content stamp of its own and is rebuilt when the content of its inputs changes. The layout sessions
+run one after another with 4 threads each. From an empty hand-off folder on the r06 layout, the target took
+2 min 7 s, the flow's final slack (``make final-slack``) 1 min, and ``make check-handoff`` 6 min 33 s with
+its two bad views, with four read-back sessions at a time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 28 36 36
 
    * - file
      - contents
@@ -192,101 +220,357 @@ another with 4 threads each, and the whole target took about 70 s on the routed 
    * - ``helmsley_p2p.v``
      - final netlist, without fill cells and with the tap cells
      - copy of final/final.v
+   * - ``helmsley_p2p_scan_chains.txt``
+     - the 16 scan chains in shift order, with their lockup latches
+     - copy of the chain list as the clock tree stage leaves it
    * - ``helmsley_p2p.lef``
-     - abstract with pins, VDD and VSS on M9, and obstructions
+     - abstract with pins, VDD and VSS on M9, and obstructions, the notch among them
      - ``write_abstract_lef``
-   * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_fast.spef``
-     - extracted parasitics at each corner
-     - ``extract_parasitics`` with the kit's rcx_patterns.rules, then ``write_spef``, in a session per corner
-   * - ``helmsley_p2p_slow.lib``, ``helmsley_p2p_fast.lib``
-     - timing model of the ports in func, library helmsley_p2p_slow or helmsley_p2p_fast
-     - ``read_spef`` of the same corner, then ``write_timing_model``, in a session per corner
    * - ``helmsley_p2p_func.sdc``, ``helmsley_p2p_shift.sdc``
-     - constraints of each mode
-     - copies of constraints/func.sdc and constraints/shift.sdc
+     - constraints of each mode, which read without any other file
+     - constraints/func.sdc and constraints/shift.sdc with the port references resolved, in one session
+       with all three corners on extracted wires
+   * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_typical.spef``, ``helmsley_p2p_fast.spef``
+     - extracted parasitics of every net with a load
+     - ``extract_parasitics`` with the kit's rcx_patterns.rules and ``write_spef``, in a session per corner
+   * - ``helmsley_p2p_slow.lib``, ``helmsley_p2p_typical.lib``, ``helmsley_p2p_fast.lib``
+     - timing model of the ports in func, library helmsley_p2p_slow, helmsley_p2p_typical or
+       helmsley_p2p_fast
+     - ``read_spef`` of the same corner and ``write_timing_model``, in a session per corner
 
-The timing models are written from a copy of func.sdc without its ``set_driving_cell`` line, which the
-target writes into ``$(FLOW_BUILD)/timing_model/``. With the driver in place, the model would count it
-into every arc. Each corner has a session of its own, because with both corners loaded the fast model
-takes the slow clock-to-output. The models leave out path exceptions that have ``-to`` or ``-through``
-points, such as the crossings between ``pcie_clk`` and ``core_clk``, so they can be tighter than the
-block's own timing. No model is written for shift.
+The constraints in constraints/ stay the source. They read the sign-off helper that defines
+``at_mean_arrival`` and set propagated clocks only when ``::clock_tree_built`` is 1. In the hand-off copies
+the helper is not read, the clocks are propagated, and each port budget names the register clock pin that
+``at_mean_arrival`` chose: the register nearest the mean clock arrival at every corner at once. Those pins
+exist in the netlist only, so the files serve timing of the netlist with its SPEF. A top that uses the
+timing models constrains the block's ports itself.
 
-The kit's extraction rules have a single process model, so both SPEF files hold the same values. The
-LEF's size is the bounding box of the L (252.72 um square), and the notch is obstructed on every metal
-layer, as in the block's floorplan. The root-port controller's macro therefore overlaps the block's
-outline, and the top level must allow that overlap. The SDC files read the sign-off helper that defines
-``at_mean_arrival`` (``source /opt/signoff/sdc.tcl``) and set propagated clocks only when
-``::clock_tree_built`` is 1.
+An extraction that leaves out a net with a load fails its corner, and the incomplete file is kept beside
+the view as a ``.part`` file. A net without a load and without wires may be left out. The kit's
+extraction rules have a single process model, so the three SPEF files hold the same values.
 
-The views of run r05 were built with this target and read back as follows. Those of the signed-off
-run r06 were rebuilt by the same target; of them, only the copies (GDS, netlist, both SDC files) were
-compared with their sources, byte for byte and equal, and the LEF's size (252.72 um square, class BLOCK,
-1,644 PIN entries) was read. The other checks below have not been repeated on r06.
+The timing models are written from the func hand-off constraints without their ``set_driving_cell`` line,
+because the model would otherwise count the port's driver into every arc, and each corner has a session of
+its own, because with several corners loaded the fast model takes the slow clock-to-output. No model is
+written for shift. The clock-to-output arcs are written without the constraints' derates and the setup
+arcs with them, so a top that applies the func derates (0.95 early, 1.05 late) to the block's cell gets
+the block's own figures. The hold arcs have not been compared. A model has no clocks of its own to name
+in a clock-to-clock exception, so it keeps a hold check where the block has none: from ``scan_in[0]`` and
+``scan_in[1]`` to their first registers, which ``pcie_clk`` clocks while the ports' budget is of
+``core_clk``.
 
-- OpenROAD read the LEF with the kit's technology LEF: one macro of class BLOCK, 252.72 by 252.72 um,
-  with 1,642 signal pins (as many as the DEF) and VDD and VSS.
-- OpenSTA read both Liberty files, each with the one cell ``helmsley_p2p``. The clock-to-output from
-  ``core_clk`` to ``xb_valid`` (zero clock slew, smallest load) is 251 ps in the fast model and 450 ps in
-  the slow one.
-- OpenSTA linked the netlist with the kit's Liberty and read each SPEF and the func SDC. Its worst slack
-  agrees with the flow's final report to within 0.5 ps (table below). It found 101 drivers without
-  parasitics: 100 SRAM read outputs (``rd_out``) of the IOTLB, whose nets are routed but absent from the
-  SPEF, and one unconnected adder output.
-- The GDS, netlist and SDC files are equal to their sources, byte for byte.
+Read-back
+~~~~~~~~~
+
+``make check-handoff`` reads every view back in fresh sessions, other than those that wrote them, and
+fails on a missing view, a session that stops, a verdict that is missing, a view read with warnings or
+errors, or a mismatch. It first runs two bad views, which the scripts in tests/cases make from the good
+ones (a SPEF with the parasitics of one loaded net left out, and an abstract with one signal pin left
+out), and each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - session
+     - passes when
+   * - LEF
+     - OpenROAD with the final DEF
+     - it is one macro of class BLOCK with the DEF's die size, has every signal and supply pin of the DEF
+       with the same direction and no other, covers each routing blockage of the DEF (the notch) with
+       obstructions on the same layer, and has no pin in the notch
+   * - GDS
+     - KLayout
+     - it has one top cell, which places every component of the DEF, master by master, and nothing else
+       but vias, and it draws only layers of the platform's layer table for the kit (asap7.lyp)
+   * - netlist, scan chains
+     - OpenSTA
+     - it links with only the tap cells as black boxes, and each chain runs from ``scan_in`` through the
+       listed registers and latches to ``scan_out``, with only buffers and inverters between them
+   * - SDC, SPEF
+     - OpenSTA with the netlist, one session a mode and corner
+     - the SDC reads without a warning, every net with a load has parasitics, and the worst setup and hold
+       slack are within 1 ps of the flow's final slack for the same mode and corner
+   * - Liberty
+     - OpenSTA, the model alone in a wrapper, against the netlist with its SPEF
+     - it has every port of the netlist with its direction, a setup, hold and clock-to-output arc per
+       clock wherever the block's own timing has such a path, and setup and clock-to-output figures
+       within 1 ps of the block's own
+
+The flow's final slack comes from a session of the layout tool per mode and corner, on the final database
+with the flow's own extraction, which reads the mode's constraints once the wires are extracted, as
+sign-off does. The final report reads them before extraction, which can choose another reference register.
+
+The models are compared at the conditions that they are written for: the func constraints without the
+driver, zero slew at every port and the constraints' 4 fF on every output. A setup figure is then the
+first entry of its table, and a clock-to-output lies between the first two load points, where the delay
+is close to linear in load. The writing session reads the same SPEF, so what is left is that
+interpolation, the rounding of the file (0.01 ps) and the difference between the two timers, each well
+under 1 ps. A model written from other constraints, at another corner or with the port's driver counted in
+errs by far more. The block's own setup figure is the model's definition: the data delay from the port
+less the capture clock's latency, plus the register's setup time, at the worst endpoint.
+
+Hand-off note, run r06
+----------------------
+
+The figures below are of run r06 (commit 8cab9c7), whose layout passed the whole sign-off run, and are
+filled again from the run that is finally handed off. Each names its source: the read-back of the r06
+views by ``make check-handoff``, the project's own clock and cell checks on the r06 layout, or the r06
+sign-off report. A figure marked as an estimate rests on the SRAM macros' timing or power views, which
+exist at the typical corner only and take a 10% derate at every corner.
+
+The read-back passed every check but one. The GDS draws one rectangle on layer 31/0, which the kit does
+not have. It covers the notch, where the DEF has its placement blockage, and the GDS step's DEF reader puts
+placement blockages on a layer of their own (PLACEMENT_BLK), to which it gives the free number 31. The
+flow's final slack and the read-back agree within 0.6 ps in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 16 16 14 12
+
+   * - mode, corner
+     - check
+     - flow (ps)
+     - views, read-back (ps)
+     - sign-off (ps)
+     - difference (ps)
+     - result
+   * - func, SS
+     - setup
+     - 16.13
+     - 16.67
+     - 16.9 (estimate)
+     - +0.54
+     - pass
+   * - func, SS
+     - hold
+     - 20.24
+     - 20.22
+     - 19.3
+     - -0.01
+     - pass
+   * - func, TT
+     - setup
+     - 103.95
+     - 104.39
+     - 103.9 (estimate)
+     - +0.44
+     - pass
+   * - func, TT
+     - hold
+     - 12.83
+     - 12.83
+     - 12.2
+     - 0.00
+     - pass
+   * - func, FF
+     - setup
+     - 151.99
+     - 151.83
+     - 150.2 (estimate)
+     - -0.16
+     - pass
+   * - func, FF
+     - hold
+     - 6.15
+     - 6.00
+     - 2.8 (estimate)
+     - -0.15
+     - pass
+   * - shift, SS
+     - setup
+     - 861.40
+     - 861.40
+     - 861.8
+     - +0.01
+     - pass
+   * - shift, SS
+     - hold
+     - 20.24
+     - 20.22
+     - 19.3
+     - -0.01
+     - pass
+   * - shift, TT
+     - setup
+     - 878.55
+     - 878.55
+     - 878.7
+     - 0.00
+     - pass
+   * - shift, TT
+     - hold
+     - 12.83
+     - 12.83
+     - 12.2
+     - 0.00
+     - pass
+   * - shift, FF
+     - setup
+     - 886.16
+     - 886.16
+     - 886.2
+     - 0.00
+     - pass
+   * - shift, FF
+     - hold
+     - 6.15
+     - 6.38 (estimate)
+     - 2.8 (estimate)
+     - +0.23
+     - pass
+
+In shift, OpenSTA passes no rising edge through the clock gates that ``test_mode`` holds open, and 31,152
+of the 36,267 register clock pins see no clock edge (read-back). The flow's shift figures agree with the
+read-back within 0.3 ps, which suggests that its timer leaves out the same registers. Only the sign-off
+figures cover them all. Hold at FF is 3.4 ps worse at
+sign-off than in the flow and the views, on a path into a payload register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - read-back of the r06 views
+   * - LEF
+     - class BLOCK, 252.72 by 252.72 um as the DEF's die, 1,642 signal pins and VDD and VSS as in the DEF,
+       the notch obstructed on M1 to M9 and Pad, no pin in it
+   * - GDS
+     - one top cell ``helmsley_p2p``, which places all 499,384 components of the DEF in their 267 masters
+       and 1,319,830 vias, on 47 layers, one of them (31/0) outside the kit's table (fails)
+   * - netlist
+     - 110,943 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
+       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 873 buffers and
+       inverters
+   * - SPEF
+     - every one of the 105,052 nets with a load at each corner; 101 drivers have no load and no
+       parasitics: 100 read outputs of the IOTLB SRAMs that the logic leaves unread (15 of each tag
+       macro, 10 of each data macro), which have no wire in the DEF either, and one unused full-adder
+       output
+   * - Liberty
+     - at each corner all 1,642 ports, 790 setup, 785 hold and 789 clock-to-output arcs against
+       ``core_clk`` and ``pcie_clk``, as the block's timing has them, and 2 more hold arcs (see Hand-off);
+       largest setup difference 0.52, 0.56 and 0.36 ps and largest clock-to-output difference 0.72, 0.64
+       and 0.31 ps at SS, TT and FF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port and corner
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``xb_valid`` clock-to-output, model and block
+     - 568.86 and 568.35
+     - 402.70 and 402.19
+     - 309.90 and 309.68
+   * - ``rp_ready`` clock-to-output, model and block
+     - 443.67 and 444.03
+     - 306.34 and 306.11
+     - 228.00 and 228.20
+   * - ``xb_ready`` setup, model and block
+     - 13.01 and 13.14
+     - 16.42 and 16.50
+     - 19.43 and 19.40
+   * - ``rp_valid`` setup, model and block
+     - 39.73 and 39.86
+     - 11.43 and 11.41
+     - 1.51 and 1.51
+
+At SS in func the interfaces keep the slack below within their budgets (Timing budgets), as the read-back
+gives it. The block's worst setup is that of ``xb_ready``, which reaches the read enable of a payload
+register file.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 20 20 20
 
-   * - corner
-     - setup, flow (ps)
-     - setup, views (ps)
-     - hold, flow (ps)
-     - hold, views (ps)
-   * - slow
-     - 28.4
-     - 27.9
-     - 14.9
-     - 15.0
-   * - fast
-     - 159.8
-     - 159.6
-     - 3.1
-     - 3.0
-
-The Liberty models have not been compared with flat timing at a top level, and the LEF has not been
-placed or routed in a top.
-
-Sign-off note
--------------
-
-The block is signed off by run r06 (commit 8cab9c7): the sign-off command passed in both modes at every
-corner. The project's own checks on the same layout give these figures, at SS unless a corner is named.
+   * - ports
+     - setup, inputs (ps)
+     - setup, outputs (ps)
+     - hold, inputs (ps)
+     - hold, outputs (ps)
+   * - ``rp_``
+     - 237.4
+     - 310.2
+     - 59.8
+     - 175.4
+   * - ``xb_``
+     - 16.7 (estimate)
+     - 114.5
+     - 31.0
+     - 124.0
+   * - ``ptw_``
+     - 104.2
+     - 185.5
+     - 28.3
+     - 159.5
+   * - ``axi_``
+     - 774.6
+     - 757.4
+     - 84.8
+     - 120.9
+   * - ``cfg_phase``, ``cfg_irq``
+     -
+     - 872.9
+     -
+     - 129.5
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 12 74
+
+   * - check
+     - corner
+     - worst path
+   * - setup, func
+     - SS, TT, FF
+     - ``xb_ready`` to the read enable of a payload register file (``u_payload.g_bank[1].g_slice[2]``),
+       16.9, 103.9 and 150.2 ps at sign-off (estimate)
+   * - hold, func
+     - SS, TT
+     - ``u_miss.park_free[1]`` to ``u_miss.park_free[27]`` (scan input), 19.3 and 12.2 ps at sign-off
+   * - hold, func and shift
+     - FF
+     - ``u_s1.s2_beat_data[283]`` to a payload register file (``u_payload.g_bank[1].g_slice[4]``), 2.8 ps
+       at sign-off (estimate); the read-back's worst is 6.00 ps in func between two ingress registers
+   * - setup, shift
+     - SS, TT, FF
+     - the reset inputs to their first synchronizer stage, 861.8, 878.7 and 886.2 ps at sign-off
+
+The clock check runs at SS and FF only (``make clock-check``, one session a mode and corner, 20 min in
+all). At TT the sign-off report gives the mean arrival of each clock at its registers, macros left out,
+and neither skew nor the latest arrival has been measured there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
    * - domain
-     - skew (ps)
-     - insertion delay (ps)
-     - at FF (ps)
+     - SS, skew and insertion (ps)
+     - TT, mean arrival (ps)
+     - FF, skew and insertion (ps)
    * - core_clk, func, 44 macro clock pins included
-     - 26.7
-     - 344.3
+     - 26.7 and 344.3
+     - 240.6
      - 22.1 and 211.5
    * - cfg_clk, func
-     - 14.2
-     - 341.2
+     - 14.2 and 341.2
+     - 239.9
      - 10.9 and 205.1
    * - pcie_clk, func
-     - 17.7
-     - 237.5
+     - 17.7 and 237.5
+     - 160.9
      - 16.9 and 142.2
    * - scan_clk, shift, every register
-     - 26.7
-     - 368.2
+     - 26.7 and 368.2
+     - 257.4
      - 22.1 and 225.3
 
-Hold buffers are 1.55% of the cell area (318.0 of 20,579 um2, 4,056 buffers). Worst hold slack is +2.8 ps
-at FF, on paths into the payload register files, whose timing views are typical only.
+Hold buffers are 1.55% of the cell area, 318.0 of 20,579.1 um2 in 4,056 buffers (cell check). The worst
+static IR drop is 1.34% (9.4 mV) and the power is 244.6 mW in the sign-off workload, of which the SRAM
+macros draw 211.9 mW, the clock 10.4 mW and leakage 3.5 mW (sign-off, all three estimates). The Liberty
+models have not been compared with flat timing at a top level, and the LEF has not been placed or routed
+in a top.
