@@ -141,13 +141,19 @@ check-final-cases: $(FLOW_BUILD)/13_final.odb
 
 $(FLOW_BUILD)/final/final.def: $(FLOW_BUILD)/13_final.odb
 
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/13_final.odb flow/gds.py
+$(FLOW_BUILD)/stamps/final_gds: $(FLOW_BUILD)/13_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/13_final.odb flow/gds.py,$(GDS_ALLOW_EMPTY))
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/stamps/final_gds
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_BUILD)/final/final.def --top helmsley_p2p \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_BUILD)/logs/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/13_final.odb flow/routed_picture.tcl
+$(FLOW_BUILD)/stamps/routed_png: $(FLOW_BUILD)/13_final.odb FORCE
+	$(call stamp,$(FLOW_BUILD)/13_final.odb flow/routed_picture.tcl,)
+
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/stamps/routed_png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 \
 		$(OPENROAD) -exit -no_init flow/routed_picture.tcl > $(FLOW_BUILD)/logs/routed_picture.log 2>&1
 

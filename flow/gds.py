@@ -22,6 +22,9 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
+# A placement blockage (the notch's) is a placer keep-out with no mask of its own. The reader would draw it on
+# a layer outside the kit's layer table, so it is left out of the layout.
+options.lefdef_config.produce_placement_blockages = False
 
 layout = db.Layout()
 layout.read(args.def_file, options)
