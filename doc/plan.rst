@@ -691,6 +691,14 @@ tree is built so that, in shift, scan_clk arrives at the pcie registers within t
 registers without large hold padding between the trees. In func its insertion delay is then below the
 core tree's.
 
+The cells above the first branch of each tree, the scan_clk trunk buffer, both root muxes and the root
+buffers behind them, are the SLVT twins of the cells that the tree builder and synthesis chose. They are
+swapped on the routed design (flow/clock_roots.tcl, sourced by the finish stage), since the twins have the
+footprint and pins of the cells that they replace, and every sink of a tree gains the same time. Reason: on
+the layout of commit d56f15c the project's clock check read scan_clk's insertion in shift at SS as
+385.6 ps, over the 380 ps target, with 13,080 sinks above 370 ps, and the shift path from the port adds a
+trunk buffer to the func path. The swap took 29 to 32 ps off every sink at SS (run r10).
+
 Every macro clock pin is a sink of the core register tree from the start, driven by a leaf buffer of its
 own beside the macro and balanced with the registers. The skew and slew measurements include the macro
 clock pins. Clock gates are ICG cells behind ``p2p_clock_gate``, with the test enable driven by

@@ -2,6 +2,9 @@ set input_db 12_detail_route
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
+# clock roots in SLVT, an ECO on the routed design
+source [file join [file dirname [info script]] clock_roots.tcl]
+
 filler_placement $fill_cells
 global_connect
 check_placement
