@@ -65,7 +65,7 @@ reset-check:
 # clock trees
 # One session a mode and corner, since a generated clock's latency mixes corners in a shared one. The bad input
 # takes one register off the tree.
-CLOCK_RUNS = func_slow func_fast shift_slow shift_fast
+CLOCK_RUNS = func_slow func_typical func_fast shift_slow shift_typical shift_fast
 CLOCK_ENV = CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK=$(CHECK_BUILD)/clock
 
 $(CHECK_BUILD)/clock/%.log: FORCE

@@ -14,7 +14,7 @@ if {![dict exists $domains $mode]} { error "unknown mode $mode" }
 # kit views
 # The kit holds a second, later SIMPLE view at FF, so each view is named by its date, as the platform does.
 set corner_libs {}
-set corner_name [dict get {slow SS fast FF} $corner]
+set corner_name [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
     foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
         lappend corner_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_${date}.lib*]
