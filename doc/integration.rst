@@ -226,17 +226,20 @@ its two bad views, with four read-back sessions at a time.
    * - ``helmsley_p2p.lef``
      - abstract with pins, VDD and VSS on M9, and obstructions, the notch among them
      - ``write_abstract_lef``
-   * - ``helmsley_p2p_func.sdc``, ``helmsley_p2p_shift.sdc``
-     - constraints of each mode, which read without any other file
-     - constraints/func.sdc and constraints/shift.sdc with the port references resolved, in one session
-       with all three corners on extracted wires
+   * - ``helmsley_p2p_MODE_CORNER.sdc`` for func and shift at slow, typical and fast
+     - constraints of each mode for one corner, which read without any other file
+     - constraints/func.sdc and constraints/shift.sdc with each port reference resolved to the register
+       nearest the mean clock arrival, chosen on extracted wires in a session with that corner alone, as
+       sign-off chooses it. A single file for all corners, chosen with the three loaded, read setup at SS
+       and hold at FF 1.1 ps above the flow, over the read-back's 1 ps tolerance
    * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_typical.spef``, ``helmsley_p2p_fast.spef``
      - extracted parasitics of every net with a load
      - ``extract_parasitics`` with the kit's rcx_patterns.rules and ``write_spef``, in a session per corner
    * - ``helmsley_p2p_slow.lib``, ``helmsley_p2p_typical.lib``, ``helmsley_p2p_fast.lib``
      - timing model of the ports in func, library helmsley_p2p_slow, helmsley_p2p_typical or
        helmsley_p2p_fast
-     - ``read_spef`` of the same corner and ``write_timing_model``, in a session per corner
+     - ``read_spef`` and the func SDC of the same corner without ``set_driving_cell``, and
+       ``write_timing_model``, in a session per corner
 
 The constraints in constraints/ stay the source. They read the sign-off helper that defines
 ``at_mean_arrival`` and set propagated clocks only when ``::clock_tree_built`` is 1. In the hand-off copies

@@ -119,7 +119,7 @@ $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
 # Fill and the final files, then timing on extracted wires for each mode and corner in a session of its own,
 # as sign-off reads it.
 $(FLOW_BUILD)/stamps/13_final: $(FLOW_BUILD)/12_detail_route.odb FORCE
-	$(call route_stamp,12_detail_route,flow/finish.tcl flow/final_report.tcl flow/sram_hold.tcl)
+	$(call route_stamp,12_detail_route,flow/finish.tcl flow/clock_roots.tcl flow/final_report.tcl flow/sram_hold.tcl)
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
 	$(call run_layout,flow/finish.tcl,,13_final)
@@ -165,11 +165,11 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/stamps/routed_png
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
-HANDOFF_FUNC_SDC := $(HANDOFF)/helmsley_p2p_$(notdir $(FLOW_SDC))
-HANDOFF_MODEL_SDC := $(FLOW_BUILD)/timing_model/$(notdir $(FLOW_SDC))
+HANDOFF_MODES := $(foreach sdc,$(HANDOFF_SDCS),$(notdir $(basename $(sdc))))
+HANDOFF_FUNC_MODE := $(notdir $(basename $(FLOW_SDC)))
 HANDOFF_LAYOUT := $(FLOW_BUILD)/13_final.odb flow/handoff_corners.tcl $(FLOW_COMMON)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/helmsley_p2p,.gds .v _scan_chains.txt .lef) \
-	$(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF)/helmsley_p2p_$(notdir $(sdc))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(corner).spef $(HANDOFF)/helmsley_p2p_$(corner).lib)
 FINAL_SLACK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
 	$(FLOW_BUILD)/reports/final_slack_$(notdir $(basename $(sdc)))_$(corner).rpt))
@@ -205,25 +205,32 @@ $(HANDOFF)/helmsley_p2p.lef: $(FLOW_BUILD)/stamps/handoff_lef
 	$(call run_layout,flow/handoff_abstract.tcl,HANDOFF_LEF=$@,handoff_lef)
 
 # constraints
-# Each mode's file is written with the port references of the routed layout resolved, so that it reads
-# without the sign-off helper.
+# One file for each mode and corner, written with the port references of the routed layout resolved, so that it
+# reads without the sign-off helper. The register nearest the mean clock arrival is chosen with the corner alone
+# loaded, as sign-off chooses it in its session for that corner.
 define handoff_sdc_rules
-$(FLOW_BUILD)/stamps/handoff_sdc_$(2): $(FLOW_BUILD)/13_final.odb FORCE
-	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/handoff_sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(HANDOFF_CORNERS))
+$(FLOW_BUILD)/stamps/handoff_sdc_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
+	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/handoff_sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
 
-$(HANDOFF)/helmsley_p2p_$(2).sdc: $(FLOW_BUILD)/stamps/handoff_sdc_$(2)
+$(HANDOFF)/helmsley_p2p_$(2)_$(3).sdc: $(FLOW_BUILD)/stamps/handoff_sdc_$(2)_$(3)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
-	$$(call run_layout,flow/handoff_sdc.tcl,FLOW_CORNERS='$(HANDOFF_CORNERS)' FLOW_SDC=$(1) HANDOFF_SDC=$$@,handoff_sdc_$(2))
+	$$(call run_layout,flow/handoff_sdc.tcl,FLOW_CORNERS=$(3) FLOW_SDC=$(1) HANDOFF_SDC=$$@,handoff_sdc_$(2)_$(3))
 endef
 
-$(foreach sdc,$(HANDOFF_SDCS),$(eval $(call handoff_sdc_rules,$(sdc),$(notdir $(basename $(sdc))))))
+$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rules,$(sdc),$(notdir $(basename $(sdc))),$(corner)))))
 
-$(FLOW_BUILD)/stamps/handoff_model_sdc: $(HANDOFF_FUNC_SDC) FORCE
-	$(call stamp,$(HANDOFF_FUNC_SDC),)
+# The timing model of each corner comes from that corner's func constraints without set_driving_cell.
+define handoff_model_sdc_rules
+$(FLOW_BUILD)/stamps/handoff_model_sdc_$(1): $(HANDOFF)/helmsley_p2p_$(HANDOFF_FUNC_MODE)_$(1).sdc FORCE
+	$$(call stamp,$(HANDOFF)/helmsley_p2p_$(HANDOFF_FUNC_MODE)_$(1).sdc,)
 
-$(HANDOFF_MODEL_SDC): $(FLOW_BUILD)/stamps/handoff_model_sdc
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_FUNC_SDC) > $@
+$(FLOW_BUILD)/timing_model/$(HANDOFF_FUNC_MODE)_$(1).sdc: $(FLOW_BUILD)/stamps/handoff_model_sdc_$(1)
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $(HANDOFF)/helmsley_p2p_$(HANDOFF_FUNC_MODE)_$(1).sdc > $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model_sdc_rules,$(corner))))
 
 # parasitics and timing models
 # An extraction that leaves a loaded net out fails its corner, and the incomplete file stays beside the view.
@@ -235,11 +242,11 @@ $(HANDOFF)/helmsley_p2p_$(1).spef: $(FLOW_BUILD)/stamps/handoff_spef_$(1)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
 	$$(call run_layout,flow/handoff_spef.tcl,FLOW_CORNERS=$(1) HANDOFF_SPEF=$$@,handoff_spef_$(1))
 
-$(FLOW_BUILD)/stamps/handoff_lib_$(1): $(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) FORCE
-	$$(call stamp,$(HANDOFF_LAYOUT) $(HANDOFF)/helmsley_p2p_$(1).spef $(HANDOFF_MODEL_SDC) flow/handoff.tcl,$(1))
+$(FLOW_BUILD)/stamps/handoff_lib_$(1): $(FLOW_BUILD)/13_final.odb $(HANDOFF)/helmsley_p2p_$(1).spef $(FLOW_BUILD)/timing_model/$(HANDOFF_FUNC_MODE)_$(1).sdc FORCE
+	$$(call stamp,$(HANDOFF_LAYOUT) $(HANDOFF)/helmsley_p2p_$(1).spef $(FLOW_BUILD)/timing_model/$(HANDOFF_FUNC_MODE)_$(1).sdc flow/handoff.tcl,$(1))
 
 $(HANDOFF)/helmsley_p2p_$(1).lib: $(FLOW_BUILD)/stamps/handoff_lib_$(1)
-	$$(call run_layout,flow/handoff.tcl,FLOW_CORNERS=$(1) FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF)/helmsley_p2p_$(1).spef HANDOFF_LIBERTY=$$@,handoff_lib_$(1))
+	$$(call run_layout,flow/handoff.tcl,FLOW_CORNERS=$(1) FLOW_SDC=$(FLOW_BUILD)/timing_model/$(HANDOFF_FUNC_MODE)_$(1).sdc HANDOFF_SPEF=$(HANDOFF)/helmsley_p2p_$(1).spef HANDOFF_LIBERTY=$$@,handoff_lib_$(1))
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(corner))))

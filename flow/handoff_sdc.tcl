@@ -4,7 +4,8 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
 # The port budgets count from the register nearest the mean clock arrival. It is chosen here on extracted wires
-# with every corner of the hand-off loaded, so that one file serves them all, and written as a plain pin.
+# with one corner loaded, as sign-off chooses it for that corner, and written as a plain pin. One file serving
+# every corner, chosen with all three loaded, read setup at SS and hold at FF about 1.1 ps above the flow.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set source_sdc $::env(FLOW_SDC)

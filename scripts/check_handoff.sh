@@ -29,7 +29,7 @@ mkdir -p "$work"
 
 # views
 views="$handoff/helmsley_p2p.gds $handoff/helmsley_p2p.v $handoff/helmsley_p2p_scan_chains.txt $handoff/helmsley_p2p.lef"
-for mode in $modes; do views="$views $handoff/helmsley_p2p_$mode.sdc"; done
+for mode in $modes; do for corner in $corners; do views="$views $handoff/helmsley_p2p_${mode}_$corner.sdc"; done; done
 for corner in $corners; do views="$views $handoff/helmsley_p2p_$corner.spef $handoff/helmsley_p2p_$corner.lib"; done
 if wants files; then
     missing=0

@@ -20,7 +20,7 @@ if {$phase eq "block"} {
     link_design helmsley_p2p
     read_spef $handoff/helmsley_p2p_$corner.spef
 
-    set stream [open $handoff/helmsley_p2p_func.sdc]
+    set stream [open $handoff/helmsley_p2p_func_$corner.sdc]
     set lines [lsearch -all -inline -not -regexp [split [read $stream] \n] {^\s*set_driving_cell}]
     close $stream
     set model_sdc $work/liberty_${corner}_model.sdc
@@ -224,7 +224,7 @@ set_propagated_clock [all_clocks]
 
 # The top applies the constraints' own derates to the model's arcs, as to any cell, and so does the block's timing
 # to its own paths. The derates on named cells need the kit's views and stay out.
-set stream [open $handoff/helmsley_p2p_func.sdc]
+set stream [open $handoff/helmsley_p2p_func_$corner.sdc]
 foreach line [split [read $stream] \n] {
     if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side value]} {
         set_timing_derate -$side $value

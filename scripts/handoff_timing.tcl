@@ -16,9 +16,9 @@ read_verilog $handoff/helmsley_p2p.v
 link_design helmsley_p2p
 read_spef $handoff/helmsley_p2p_$corner.spef
 # The driver reads the lines between these two marks for warnings and errors.
-puts "check: reading $handoff/helmsley_p2p_$mode.sdc"
-read_sdc $handoff/helmsley_p2p_$mode.sdc
-puts "check: read $handoff/helmsley_p2p_$mode.sdc"
+puts "check: reading $handoff/helmsley_p2p_${mode}_$corner.sdc"
+read_sdc $handoff/helmsley_p2p_${mode}_$corner.sdc
+puts "check: read $handoff/helmsley_p2p_${mode}_$corner.sdc"
 
 # parasitics
 # A driver without parasitics passes only where its net has no load: the SRAM outputs that the logic leaves
