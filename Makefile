@@ -7,8 +7,10 @@ include tools/bench.mk
 
 SIGNOFF_CONFIG := signoff/helmsley_p2p.toml
 SIGNOFF_CORES ?= 4
-# --release for a release run: every check, with nothing open
+# --release for a release run: every check, with nothing open. A release compares its figures with
+# runs/signoff.csv, which a run of its own has recorded, so it records nothing itself.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?= $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 
@@ -49,5 +51,5 @@ check-route: $(FLOW_BUILD)/13_final.odb
 # a whole sign-off of the level, recorded in runs/signoff.csv, then the project's own measurements on the
 # routed layout, which run whatever sign-off found; the target fails if either does
 signoff: gds
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/helmsley_p2p || rc=1; \
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/helmsley_p2p || rc=1; \
 	$(MAKE) own-checks check-route check-floorplan CELL_HOLD_REPAIRED=1 || rc=1; exit $$rc
