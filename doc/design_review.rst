@@ -8,9 +8,9 @@ PM-3, and a bench run after RTL freeze found BR-1. The fixes are in the plan and
 specification, and BR-1's in the RTL.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off run r06 (commit 8cab9c7, 64 scoreboard entries), which passed and in which every bench run
+sign-off run r10 (commit 50ed9c0, 64 scoreboard entries), which passed and in which every bench run
 passes. The Murphi models and their variants pass as the protocol models document records. Size figures
-are from runs r01 to r04. Clock figures are from sign-off in r06 and from ``make clock-check`` on the
+are from runs r01 to r04. Clock figures are from sign-off in r10 and from ``make clock-check`` on the
 same layout, which ``make signoff`` ran after it, and the four-state reset simulation is ``make
 reset-check``.
 
@@ -32,7 +32,7 @@ reset-check``.
        payload slots for the whole TLP free beyond those reserved by headers in S2 to S5. No stage after
        S1 waits for a table.
      - ``+test=tables_full``, model/pipeline.m (deadlock)
-     - pass (model, and the bench at 64 scoreboard entries, r04, r05 and r06); at 32 entries the parking
+     - pass (model, and the bench at 64 scoreboard entries, r04, r05, r06 and r10); at 32 entries the parking
        slots and walk table could not fill and the run failed (r02)
    * - DR-02
      - A two-beat write gets slots 1 and 3 while its entry keeps only slot 1, so the egress sends another
@@ -92,8 +92,8 @@ reset-check``.
      - Every macro clock pin is a tree sink from the start, with its own leaf buffer beside the macro,
        balanced with the registers.
      - sign-off clock slew, ``make clock-check``
-     - pass: sign-off clocks 16 of 16 and electrical (r06); the 44 macro clock pins lie in the core tree's
-       spread, 26.7 ps of skew at SS in func
+     - pass: sign-off clocks 16 of 16 and electrical (r10); the 44 macro clock pins lie in the core tree's
+       spread, 41.3 ps of skew at SS in func, the earliest sink being a macro clock pin
    * - DR-09
      - A divider register balanced with 33,000 core sinks puts cfg_clk at 700 to 780 ps of insertion
        against 450 ps.
@@ -101,7 +101,7 @@ reset-check``.
      - cfg_clk is the output of a clock gate on the core tree, enabled in every second cycle, so the cfg
        registers are a balanced branch of the core tree.
      - ``make clock-check``, sign-off timing of the core to cfg paths
-     - pass: cfg_clk insertion 341.2 ps at SS against 450 ps; sign-off slack passes (r06)
+     - pass: cfg_clk insertion 319.9 ps at SS against 450 ps; sign-off slack passes (r10)
    * - DR-10
      - From a root at the middle of the left edge the farthest sinks are 384 um away, which costs 380 to
        510 ps of insertion.
@@ -109,7 +109,8 @@ reset-check``.
      - ``core_clk`` and ``scan_clk`` enter on the left edge at about a quarter of the height, at most about
        320 um from any sink, with an M7 trunk and a 360 ps budget.
      - ``make clock-check``, pin sides of the floorplan check
-     - pass: core_clk insertion 344.3 ps at SS in func against 380 ps (r06)
+     - pass: core_clk insertion 329.1 ps at SS in func against 380 ps (r10), after the clock roots took SLVT
+       cells; scan_clk in shift read 385.6 ps at SS before them
    * - DR-11
      - A hold mux and a reset gate on each of about 41,500 registers make about 116,000 synthesized cells,
        above the 110,000 that fit one level.
@@ -125,8 +126,8 @@ reset-check``.
      - The cfg registers are a branch of the core tree, and the pcie tree's latency in shift is matched to
        the core tree's.
      - ``make clock-check`` in shift, sign-off hold in shift
-     - pass: scan_clk skew 26.7 ps and insertion 368.2 ps at SS in shift, over every register and macro
-       clock pin; sign-off hold in shift passes at SS, TT and FF (r06). The r05 figures of 140.2 ps and
+     - pass: scan_clk skew 41.3 ps and insertion 353.3 ps at SS in shift, over every register and macro
+       clock pin; sign-off hold in shift passes at SS, TT and FF (r10). The r05 figures of 140.2 ps and
        510.0 ps were a fault of the check, which took test_mode's data arrival through the root muxes for
        the clock
    * - DR-13
@@ -135,7 +136,7 @@ reset-check``.
      - No change, because port budgets count from the mean clock arrival at the registers, so the
        insertion delay cancels.
      - sign-off port budgets on ``xb_``
-     - pass: sign-off clocks, sdc and constrained (r06)
+     - pass: sign-off clocks, sdc and constrained (r10)
    * - R2-1
      - A two-beat write's second beat is late, and the egress follows the first slot's link left from an
        earlier use into a parked write's slot, sends that data and frees the slot.
@@ -225,7 +226,7 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws its mutants from a netlist of the RTL, in which one RTL line can stand for
-several nets, so a mutant can reach a single branch of a line. Five survivors of the r06 draw are not caught
+several nets, so a mutant can reach a single branch of a line. Five survivors of the r06 draw, the same five in r10, are not caught
 by the bench of commit a5fb417. Each was read off the mutated netlist and applied by hand to a copy of the
 RTL. The copies of survivors 8 and 95 were run in Verilator with the whole bench list of commit 3afd482,
 which adds ``+test=high_row`` and ``+test=startup_command``, and no run fails. The copies of the three

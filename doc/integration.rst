@@ -203,9 +203,9 @@ Hand-off
 Chip integration takes the views that ``make handoff`` writes into ``$(FLOW_BUILD)/handoff/`` from the
 final database (13_final.odb) and the final files of whatever routed run the build folder holds. Each view
 has a content stamp of its own and is rebuilt when the content of its inputs changes. The layout sessions
-run one after another with 4 threads each. From an empty hand-off folder on the r06 layout, the target took
-2 min 7 s, the flow's final slack (``make final-slack``) 1 min, and ``make check-handoff`` 6 min 33 s with
-its two bad views, with four read-back sessions at a time.
+run with 4 threads each. On the r10 layout, ``make -j 4 handoff final-slack check-handoff`` from an empty
+hand-off folder took 7 min 54 s, with the two bad views and four read-back sessions at a time, while other
+runs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -314,19 +314,21 @@ under 1 ps. A model written from other constraints, at another corner or with th
 errs by far more. The block's own setup figure is the model's definition: the data delay from the port
 less the capture clock's latency, plus the register's setup time, at the worst endpoint.
 
-Hand-off note, run r06
+Hand-off note, run r10
 ----------------------
 
-The figures below are of run r06 (commit 8cab9c7), whose layout passed the whole sign-off run, and are
-filled again from the run that is finally handed off. Each names its source: the read-back of the r06
-views by ``make check-handoff``, the project's own clock and cell checks on the r06 layout, or the r06
-sign-off report. A figure marked as an estimate rests on the SRAM macros' timing or power views, which
-exist at the typical corner only and take a 10% derate at every corner.
+The figures below are of run r10, the release run: ``make signoff`` with ``--release`` from a clean
+checkout of commit 50ed9c0 into an empty build folder, which ended in ````SIGNOFF PASS helmsley_p2p: 28 passed````. Each names its
+source: the sign-off report of r10, the project's own checks that ``make signoff`` ran after it on the same
+layout, or the read-back of the views that ``make handoff`` built from that layout in the same build
+folder (``make check-handoff``). A figure marked as an estimate rests on the SRAM macros' timing or power
+views, which exist at the typical corner only and take a 10% derate at every corner.
 
-The read-back passed every check but one. The GDS draws one rectangle on layer 31/0, which the kit does
-not have. It covers the notch, where the DEF has its placement blockage, and the GDS step's DEF reader puts
-placement blockages on a layer of their own (PLACEMENT_BLK), to which it gives the free number 31. The
-flow's final slack and the read-back agree within 0.6 ps in every mode and corner.
+Flow, views and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back passed every check, and both bad views failed as they must. The flow's final slack and the
+read-back agree within 0.9 ps in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -337,125 +339,126 @@ flow's final slack and the read-back agree within 0.6 ps in every mode and corne
      - flow (ps)
      - views, read-back (ps)
      - sign-off (ps)
-     - difference (ps)
-     - result
+     - views less flow (ps)
+     - read-back
    * - func, SS
      - setup
-     - 16.13
-     - 16.67
-     - 16.9 (estimate)
-     - +0.54
+     - 7.09
+     - 6.30
+     - +6.32 (estimate)
+     - -0.79
      - pass
    * - func, SS
      - hold
-     - 20.24
-     - 20.22
-     - 19.3
-     - -0.01
-     - pass
-   * - func, TT
-     - setup
-     - 103.95
-     - 104.39
-     - 103.9 (estimate)
-     - +0.44
-     - pass
-   * - func, TT
-     - hold
-     - 12.83
-     - 12.83
-     - 12.2
+     - 20.48
+     - 20.48
+     - +20.55
      - 0.00
      - pass
+   * - func, TT
+     - setup
+     - 99.01
+     - 98.61
+     - +97.43 (estimate)
+     - -0.40
+     - pass
+   * - func, TT
+     - hold
+     - 12.91
+     - 12.90
+     - +12.89
+     - -0.01
+     - pass
    * - func, FF
      - setup
-     - 151.99
-     - 151.83
-     - 150.2 (estimate)
-     - -0.16
+     - 148.51
+     - 148.42
+     - +145.24 (estimate)
+     - -0.09
      - pass
    * - func, FF
      - hold
-     - 6.15
-     - 6.00
-     - 2.8 (estimate)
-     - -0.15
+     - 5.93
+     - 5.98
+     - +3.93
+     - +0.05
      - pass
    * - shift, SS
      - setup
-     - 861.40
-     - 861.40
-     - 861.8
+     - 858.08
+     - 858.09
+     - +859.61
      - +0.01
      - pass
    * - shift, SS
      - hold
-     - 20.24
-     - 20.22
-     - 19.3
+     - 20.48
+     - 20.48
+     - +20.55
+     - 0.00
+     - pass
+   * - shift, TT
+     - setup
+     - 875.88
+     - 875.88
+     - +876.77
+     - 0.00
+     - pass
+   * - shift, TT
+     - hold
+     - 12.91
+     - 12.90
+     - +12.89
      - -0.01
      - pass
-   * - shift, TT
-     - setup
-     - 878.55
-     - 878.55
-     - 878.7
-     - 0.00
-     - pass
-   * - shift, TT
-     - hold
-     - 12.83
-     - 12.83
-     - 12.2
-     - 0.00
-     - pass
    * - shift, FF
      - setup
-     - 886.16
-     - 886.16
-     - 886.2
-     - 0.00
+     - 885.93
+     - 885.94
+     - +886.89
+     - +0.01
      - pass
    * - shift, FF
      - hold
-     - 6.15
-     - 6.38 (estimate)
-     - 2.8 (estimate)
-     - +0.23
+     - 5.93
+     - 6.83
+     - +3.93
+     - +0.90
      - pass
 
-In shift, OpenSTA passes no rising edge through the clock gates that ``test_mode`` holds open, and 31,152
-of the 36,267 register clock pins see no clock edge (read-back). The flow's shift figures agree with the
-read-back within 0.3 ps, which suggests that its timer leaves out the same registers. Only the sign-off
-figures cover them all. Hold at FF is 3.4 ps worse at
-sign-off than in the flow and the views, on a path into a payload register file.
+In shift, OpenSTA passes no rising edge through the clock gates that ``test_mode`` holds open, and 31,153
+of the 36,267 register clock pins see no clock edge in the read-back. The flow's and the views' shift
+figures therefore leave out the same registers; only the sign-off figures cover them all. Hold at FF in
+shift is 0.9 ps better in the views than in the flow: the two timers choose different worst paths there
+(the views' worst is ``u_acl.s5_early_fault[0]`` to ``u_acl.s5_slot_valid``, a scan input), and the
+difference was not traced further.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - view
-     - read-back of the r06 views
+     - read-back of the r10 views
    * - LEF
      - class BLOCK, 252.72 by 252.72 um as the DEF's die, 1,642 signal pins and VDD and VSS as in the DEF,
        the notch obstructed on M1 to M9 and Pad, no pin in it
    * - GDS
-     - one top cell ``helmsley_p2p``, which places all 499,384 components of the DEF in their 267 masters
-       and 1,319,830 vias, on 47 layers, one of them (31/0) outside the kit's table (fails)
+     - one top cell ``helmsley_p2p``, which places all 492,788 components of the DEF in their 282 masters
+       and 1,322,342 vias, on 46 layers, all of them in the kit's table
    * - netlist
-     - 110,943 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
-       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 873 buffers and
+     - 113,055 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
+       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 1,499 buffers and
        inverters
    * - SPEF
-     - every one of the 105,052 nets with a load at each corner; 101 drivers have no load and no
-       parasitics: 100 read outputs of the IOTLB SRAMs that the logic leaves unread (15 of each tag
-       macro, 10 of each data macro), which have no wire in the DEF either, and one unused full-adder
-       output
+     - every net with a load at each corner; 101 drivers have no load and no parasitics: 100 read outputs
+       of the IOTLB SRAMs that the logic leaves unread, which have no wire in the DEF either, and one
+       unused full-adder output
    * - Liberty
      - at each corner all 1,642 ports, 790 setup, 785 hold and 789 clock-to-output arcs against
-       ``core_clk`` and ``pcie_clk``, as the block's timing has them, and 2 more hold arcs (see Hand-off);
-       largest setup difference 0.52, 0.56 and 0.36 ps and largest clock-to-output difference 0.72, 0.64
-       and 0.31 ps at SS, TT and FF
+       ``core_clk`` and ``pcie_clk``, as the block's timing has them, and 2 more hold arcs (``scan_in[0]``
+       and ``scan_in[1]`` against ``pcie_clk``, under a clock exception of the block); largest setup
+       difference 0.26, 0.15 and 0.10 ps and largest clock-to-output difference 0.82, 0.41 and 0.39 ps at
+       SS, TT and FF
 
 .. list-table::
    :header-rows: 1
@@ -466,60 +469,71 @@ sign-off than in the flow and the views, on a path into a payload register file.
      - TT (ps)
      - FF (ps)
    * - ``xb_valid`` clock-to-output, model and block
-     - 568.86 and 568.35
-     - 402.70 and 402.19
-     - 309.90 and 309.68
+     - 568.31 and 568.43
+     - 409.49 and 409.39
+     - 320.73 and 320.44
    * - ``rp_ready`` clock-to-output, model and block
-     - 443.67 and 444.03
-     - 306.34 and 306.11
-     - 228.00 and 228.20
+     - 432.89 and 433.68
+     - 306.53 and 306.61
+     - 235.91 and 236.12
    * - ``xb_ready`` setup, model and block
-     - 13.01 and 13.14
-     - 16.42 and 16.50
-     - 19.43 and 19.40
+     - 42.51 and 42.60
+     - 30.16 and 30.25
+     - 24.65 and 24.63
    * - ``rp_valid`` setup, model and block
-     - 39.73 and 39.86
-     - 11.43 and 11.41
-     - 1.51 and 1.51
+     - 47.32 and 47.33
+     - 11.06 and 11.05
+     - -3.31 and -3.31
 
-At SS in func the interfaces keep the slack below within their budgets (Timing budgets), as the read-back
-gives it. The block's worst setup is that of ``xb_ready``, which reaches the read enable of a payload
-register file.
+Interfaces
+~~~~~~~~~~
+
+The interfaces keep the slack below within their budgets (Timing budgets) in func, as the read-back of the
+r10 views gives it at SS, TT and FF. The block's worst setup is that of ``xb_ready``, which reaches the read
+enable of a payload register file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 16 21 21 21 21
 
    * - ports
-     - setup, inputs (ps)
-     - setup, outputs (ps)
-     - hold, inputs (ps)
-     - hold, outputs (ps)
+     - setup in / out, SS (ps)
+     - setup in / out, TT (ps)
+     - setup in / out, FF (ps)
+     - hold in / out, SS, TT, FF (ps)
    * - ``rp_``
-     - 237.4
-     - 310.2
-     - 59.8
-     - 175.4
+     - 220.4 / 331.3
+     - 319.9 / 397.8
+     - 368.8 / 435.4
+     - 46.9, 28.8, 16.6 / 150.3, 96.7, 65.7
    * - ``xb_``
-     - 16.7 (estimate)
-     - 114.5
-     - 31.0
-     - 124.0
+     - 6.3 (estimate) / 138.7
+     - 98.6 (estimate) / 220.5
+     - 148.4 (estimate) / 266.8
+     - 48.6, 29.9, 19.3 / 128.4, 83.6, 57.8
    * - ``ptw_``
-     - 104.2
-     - 185.5
-     - 28.3
-     - 159.5
+     - 101.4 / 183.0
+     - 217.1 / 285.4
+     - 282.6 / 343.2
+     - 53.1, 26.5, 12.4 / 128.0, 80.2, 53.2
    * - ``axi_``
-     - 774.6
-     - 757.4
-     - 84.8
-     - 120.9
+     - 776.3 / 806.1
+     - 864.8 / 885.1
+     - 910.2 / 929.1
+     - 87.2, 52.3, 33.4 / 129.6, 83.0, 55.8
    * - ``cfg_phase``, ``cfg_irq``
-     -
-     - 872.9
-     -
-     - 129.5
+     - - / 811.1
+     - - / 889.1
+     - - / 931.4
+     - - / 179.4, 117.9, 80.8
+   * - ``scan_`` (func)
+     - 277.5 / 442.2
+     - 415.2 / 563.7
+     - 493.7 / 634.7
+     - 66.2, 46.2, 31.0 / 176.4, 112.8, 75.6
+
+Worst paths
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -530,22 +544,27 @@ register file.
      - worst path
    * - setup, func
      - SS, TT, FF
-     - ``xb_ready`` to the read enable of a payload register file (``u_payload.g_bank[1].g_slice[2]``),
-       16.9, 103.9 and 150.2 ps at sign-off (estimate)
+     - ``xb_ready`` to the read enable of a payload register file (``u_payload.g_bank[0].g_slice[4]`` at
+       SS and TT, ``g_slice[6]`` at FF), +6.3, +97.4 and +145.2 ps at sign-off (estimate)
    * - hold, func
      - SS, TT
-     - ``u_miss.park_free[1]`` to ``u_miss.park_free[27]`` (scan input), 19.3 and 12.2 ps at sign-off
+     - ``u_acl.s5_early_fault[0]`` to ``u_acl.s5_slot_valid`` (scan input), +20.5 and +12.9 ps at
+       sign-off
    * - hold, func and shift
      - FF
-     - ``u_s1.s2_beat_data[283]`` to a payload register file (``u_payload.g_bank[1].g_slice[4]``), 2.8 ps
-       at sign-off (estimate); the read-back's worst is 6.00 ps in func between two ingress registers
+     - ``u_sb.g_row[41].header_row[110]`` to ``u_sb.g_row[35].header_row[115]`` (scan input), +3.9 ps
+       at sign-off; the read-back's worst in func is +5.98 ps between two other scoreboard rows
    * - setup, shift
      - SS, TT, FF
-     - the reset inputs to their first synchronizer stage, 861.8, 878.7 and 886.2 ps at sign-off
+     - ``cfg_rst_n`` to its first synchronizer stage, +859.6, +876.8 and +886.9 ps at sign-off
 
-The clock check runs at SS and FF only (``make clock-check``, one session a mode and corner, 20 min in
-all). At TT the sign-off report gives the mean arrival of each clock at its registers, macros left out,
-and neither skew nor the latest arrival has been measured there.
+Clock trees
+~~~~~~~~~~~
+
+Skew and insertion delay per domain come from the project's clock check (``make clock-check``, one session
+a mode and corner on the routed layout with its own extraction, SDC derates off). Insertion is the latest
+rising arrival of the clock at a register or macro clock pin; skew is the latest less the earliest. The
+targets are 60 ps of skew and 380 ps of insertion, 450 ps for cfg_clk.
 
 .. list-table::
    :header-rows: 1
@@ -553,27 +572,34 @@ and neither skew nor the latest arrival has been measured there.
 
    * - domain
      - SS, skew and insertion (ps)
-     - TT, mean arrival (ps)
+     - TT, skew and insertion (ps)
      - FF, skew and insertion (ps)
    * - core_clk, func, 44 macro clock pins included
-     - 26.7 and 344.3
-     - 240.6
-     - 22.1 and 211.5
+     - 41.3 and 329.1
+     - 33.0 and 254.6
+     - 33.3 and 215.2
    * - cfg_clk, func
-     - 14.2 and 341.2
-     - 239.9
-     - 10.9 and 205.1
+     - 13.3 and 319.9
+     - 10.9 and 242.6
+     - 10.8 and 200.6
    * - pcie_clk, func
-     - 17.7 and 237.5
-     - 160.9
-     - 16.9 and 142.2
-   * - scan_clk, shift, every register
-     - 26.7 and 368.2
-     - 257.4
-     - 22.1 and 225.3
+     - 18.6 and 244.9
+     - 17.4 and 185.8
+     - 19.5 and 155.1
+   * - scan_clk, shift, every register and macro clock pin
+     - 41.3 and 353.3
+     - 33.0 and 272.4
+     - 33.3 and 229.8
 
-Hold buffers are 1.55% of the cell area, 318.0 of 20,579.1 um2 in 4,056 buffers (cell check). The worst
-static IR drop is 1.34% (9.4 mV) and the power is 244.6 mW in the sign-off workload, of which the SRAM
-macros draw 211.9 mW, the clock 10.4 mW and leakage 3.5 mW (sign-off, all three estimates). The Liberty
-models have not been compared with flat timing at a top level, and the LEF has not been placed or routed
-in a top.
+Area, drop and power
+~~~~~~~~~~~~~~~~~~~~
+
+Hold buffers are 2.37% of the cell area, 494.7 of 20,829.2 um2 in 5,731 buffers, and SLVT cells 7.3% of
+104,793 (cell check). The worst static IR drop is 1.34% (9.36 mV) on VSS and 1.27% (8.88 mV) on VDD, at
+the parking SRAM ``u_miss.u_park_high``, counted from the block's M9 pins. The power is 244.8 mW at TT in
+the sign-off workload, of which the SRAM macros draw 212.0 mW (3 mW each, as the limits state), the clock
+9.6 mW and leakage 3.5 mW. All three are sign-off's figures and estimates, since the SRAM power views are
+the limits' figure.
+
+The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed
+or routed in a top.

@@ -8,7 +8,7 @@ that stage before any hold repair. r05 and r06 give the sign-off command's worst
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
 out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded from the whole
-run r06 (``signoff run --record``), as the sign-off command wrote them.
+run r10 (``signoff run --record``), as the sign-off command wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,15 @@ run r06 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - not read
+   * - r10 clock roots in SLVT, whole sign-off from a clean checkout, passed
+     - 50ed9c0
+     - GDS, whole sign-off, hand-off views
+     - +6.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 31,410 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -120,3 +129,4 @@ Records
    r07_idle_compare
    r08_unknown_start
    r09_sram_hold_margin
+   r10_whole_signoff
