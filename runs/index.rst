@@ -113,6 +113,15 @@ run r10 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,410 (sign-off's cell area plus the macros)
+   * - r11 release 1.0, passed with ``--release``
+     - 6b29fa5
+     - GDS, whole sign-off, hand-off views
+     - +6.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 31,410 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -130,3 +139,4 @@ Records
    r08_unknown_start
    r09_sram_hold_margin
    r10_whole_signoff
+   r11_release
