@@ -6,9 +6,38 @@ set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # shift mode
-# test_mode selects scan_clk at both root muxes and opens the cfg gate, and scan_en sends SI to every scan register.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# test_mode selects scan_clk at both root muxes, opens the cfg gate and holds the synchronized resets inactive.
+# scan_en sends SI to every scan register and opens every other clock gate. Both stay at 1 throughout shift.
+# Their case analysis sits on the first cells past the buffer and inverter trees, and the clock gates' test
+# enables get none: held at 1 there, SE makes the kit's gate keep only its conditional falling arc from CLK to
+# GCLK, and OpenSTA then passes no rising edge to the registers behind it. A free SE leaves the unconditional arc,
+# which passes both edges of scan_clk as a gate held open does, and times the gate's enable against scan_clk.
+proc shift_case_pins {port} {
+    set pins {0 {} 1 {}}
+    set front [list [get_nets $port] 1]
+    while {[llength $front]} {
+        set next {}
+        foreach {net value} $front {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[regexp {^(BUF|HB|INV)} $master kind]} {
+                    set output [get_pins -of_objects $cell -filter "direction == output"]
+                    lappend next [get_nets -of_objects $output] [expr {$kind eq "INV" ? 1 - $value : $value}]
+                } elseif {![string match ICG* $master]} {
+                    dict lappend pins $value $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+foreach port {test_mode scan_en} {
+    dict for {value pins} [shift_case_pins $port] {
+        if {[llength $pins]} { set_case_analysis $value $pins }
+    }
+}
 
 # clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

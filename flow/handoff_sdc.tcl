@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load.tcl]
 # The port budgets count from the register nearest the mean clock arrival. It is chosen here on extracted wires
 # with one corner loaded, as sign-off chooses it for that corner, and written as a plain pin. One file serving
 # every corner, chosen with all three loaded, read setup at SS and hold at FF about 1.1 ps above the flow.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $build/final/final.spef
 
 set source_sdc $::env(FLOW_SDC)
 set stream [open $source_sdc]
@@ -29,6 +29,24 @@ foreach line $lines {
         continue
     }
 
+    # case analysis of shift, written out pin by pin
+    if {[regexp {^proc shift_case_pins } $text]} {
+        uplevel #0 $text
+        continue
+    }
+    if {[regexp {^foreach port \{([^\}]*)\} \{.*shift_case_pins} $text -> ports]} {
+        foreach port $ports {
+            dict for {value pins} [shift_case_pins $port] {
+                puts "case analysis of $port: [llength $pins] pins at $value"
+                for {set first 0} {$first < [llength $pins]} {incr first 100} {
+                    set names [lmap pin [lrange $pins $first [expr {$first + 99}]] { get_full_name $pin }]
+                    lappend output "set_case_analysis $value \[get_pins {$names}\]"
+                }
+            }
+        }
+        continue
+    }
+
     # mean arrivals
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $text -> name clock]} {
         set words [at_mean_arrival $clock]
@@ -47,7 +65,7 @@ foreach line $lines {
 }
 
 set result [string trimright [join $output \n]]
-foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {\{\*\}} {^\s*source\s}} {
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built shift_case_pins {\{\*\}} {^\s*source\s}} {
     if {[regexp -line -- $pattern $result]} { error "'$pattern' is left in the constraints of $source_sdc" }
 }
 

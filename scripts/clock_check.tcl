@@ -35,11 +35,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 # The targets describe the tree itself, so the derates of the SDC come off. They would add 5% to every arrival.
 unset_timing_derate
-# The timer passes no rising edge through a clock gate whose enable is held at 1, which the test enables do in
-# shift. Their case analysis comes off here. Only scan_clk is defined in shift, so the root muxes still pass it alone.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-}
 
 set failed 0
 proc verdict {pass item text} {
@@ -148,9 +143,8 @@ if {[llength $unclocked]} {
 }
 
 # arrivals
-# The latest rising arrival of the clock's rising edge at a sink. A pin can hold other arrivals too: in shift the case
-# analysis of test_mode is off, so the select of each root mux brings an unclocked data arrival into the tree,
-# which is no clock edge and is passed over here. A tag that names neither a clock nor 'unclocked' stops the check.
+# The latest rising arrival of the clock's rising edge at a sink. An unclocked data arrival at a sink is no clock
+# edge and is passed over here. A tag that names neither a clock nor 'unclocked' stops the check.
 proc clock_arrival {pin clock} {
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]

@@ -98,12 +98,11 @@ foreach {kind side} {setup max hold min} {
         $views [dict get $flow $kind] $difference $tolerance]
 }
 
-# registers that the timer leaves without a clock
-# In shift, test_mode holds SE of the clock gates at 1, and a gate held open passes no rising edge here, so the
-# registers behind it go untimed. The flow's timer does the same, and sign-off times them.
+# rising clock edge at every register clock pin
+# A register whose clock pin sees no rising edge is left out of setup and hold at the top, so any such pin fails.
 report_worst_slack -max > /dev/null
 set registers 0
-set unclocked 0
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
     incr registers
     set rising 0
@@ -112,9 +111,15 @@ foreach pin [all_registers -clock_pins] {
         if {[regexp {\m\S+ \^ \(clock prop\)} [[$paths next] tag]]} { set rising 1 }
     }
     $paths finish
-    if {!$rising} { incr unclocked }
+    if {!$rising} { lappend unclocked [get_full_name $pin] }
 }
-puts "note unclocked $label: $unclocked of $registers register clock pins see no rising clock edge"
+if {!$registers} {
+    verdict 0 "clock edges" "no register clock pins"
+} elseif {[llength $unclocked]} {
+    verdict 0 "clock edges" "[llength $unclocked] of $registers register clock pins see no rising edge, first [lindex $unclocked 0]"
+} else {
+    verdict 1 "clock edges" "$registers of $registers register clock pins see a rising edge"
+}
 
 # worst paths and the slack of each interface, for the hand-off note
 foreach side {max min} {
