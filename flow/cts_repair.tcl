@@ -20,6 +20,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_missed_hold $hold_margin
+check_clock_edges cts_$mode
 detailed_placement
 check_placement
 global_connect

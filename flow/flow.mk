@@ -140,6 +140,7 @@ check-final-cases: $(FLOW_BUILD)/13_final.odb
 	else grep -m1 '$(final_case_line_$(case))' $(FLOW_BUILD)/logs/final_case_$(case).log || exit 1; fi;)
 
 $(FLOW_BUILD)/final/final.def: $(FLOW_BUILD)/13_final.odb
+$(FLOW_BUILD)/final/final.spef: $(FLOW_BUILD)/13_final.odb
 
 $(FLOW_BUILD)/stamps/final_gds: $(FLOW_BUILD)/13_final.odb FORCE
 	$(call stamp,$(FLOW_BUILD)/13_final.odb flow/gds.py,$(GDS_ALLOW_EMPTY))

@@ -26,6 +26,7 @@ if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_missed_hold $hold_margin
+check_clock_edges global_route_$mode
 detailed_placement
 check_placement
 global_connect

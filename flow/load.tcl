@@ -136,3 +136,57 @@ proc check_sram_hold {report} {
         error "hold at the SRAM inputs misses the margin, see $report"
     }
 }
+
+# rising clock edge at every register clock pin
+# A register whose clock pin sees no rising edge of any clock of a loaded mode is left out of that mode's setup
+# and hold, and repair never sees it, so any such pin stops the stage. Every arrival tag must name a clock edge
+# or be unclocked, else the check can't be read and stops too.
+proc check_clock_edges {name {sdc ""}} {
+    set mode_clocks {}
+    if {[llength $::flow_modes]} {
+        foreach mode_sdc $::flow_modes {
+            set mode [file rootname [file tail $mode_sdc]]
+            set_mode $mode
+            dict set mode_clocks $mode [lmap clock [all_clocks] { get_name $clock }]
+        }
+        set_mode [file rootname [file tail [lindex $::flow_modes 0]]]
+    } else {
+        if {$sdc eq ""} { set sdc $::env(FLOW_SDC) }
+        dict set mode_clocks [file rootname [file tail $sdc]] [lmap clock [all_clocks] { get_name $clock }]
+    }
+    report_worst_slack -max > /dev/null
+
+    set registers 0
+    set missing {}
+    foreach pin [all_registers -clock_pins] {
+        incr registers
+        set rising {}
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set tag [[$paths next] tag]
+            if {[regexp {\m(\S+) \^ \(clock (?:prop|ideal)\)} $tag -> clock]} {
+                lappend rising $clock
+            } elseif {![regexp {\m\S+ [\^v] \(clock (prop|ideal)\)|unclocked} $tag]} {
+                $paths finish
+                error "clock edges $name: unread arrival tag at [get_full_name $pin]: $tag"
+            }
+        }
+        $paths finish
+        dict for {mode clocks} $mode_clocks {
+            set seen 0
+            foreach clock $rising { if {$clock in $clocks} { set seen 1 } }
+            if {!$seen} { dict lappend missing $mode [get_full_name $pin] }
+        }
+    }
+    if {!$registers} { error "clock edges $name: no register clock pins" }
+    dict for {mode clocks} $mode_clocks {
+        set count [expr {[dict exists $missing $mode] ? [llength [dict get $missing $mode]] : 0}]
+        puts "clock edges $name $mode: [expr {$registers - $count}] of $registers register clock pins see a rising edge"
+    }
+    if {[dict size $missing]} {
+        dict for {mode pins} $missing {
+            puts "FAIL clock edges $name $mode: [llength $pins] register clock pins without a rising edge, first [lindex $pins 0]"
+        }
+        error "register clock pins without a rising clock edge"
+    }
+}
