@@ -2,9 +2,10 @@ set input_db 13_final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $build/final/final.spef
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 check_annotation final_${mode}_$::env(FLOW_CORNERS)
+check_clock_edges final_${mode}_$::env(FLOW_CORNERS)
 set report $build/reports/final_${mode}_$::env(FLOW_CORNERS)_timing.rpt
 report_clock_skew -digits 1 > $report
 report_clock_latency -digits 1 >> $report

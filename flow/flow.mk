@@ -117,20 +117,26 @@ $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/stamps/12_detail_route
 	$(call run_layout,flow/route_hold.tcl,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_MODES='$(FLOW_SDC) $(SHIFT_SDC)' FLOW_INPUT_DB=12_detail_route_wires FLOW_OUTPUT_DB=12_detail_route,12_detail_route)
 
 # Fill and the final files, then timing on extracted wires for each mode and corner in a session of its own,
-# as sign-off reads it.
+# as sign-off reads it. The final timing and the hand-off parasitics come from OpenROAD's extraction of the final
+# DEF, because the router's own extraction read hold up to 4.3 ps kinder than sign-off at the fast corner and
+# named another worst path (run r10's layout); extracted as sign-off does, the file equals sign-off's.
 $(FLOW_BUILD)/stamps/13_final: $(FLOW_BUILD)/12_detail_route.odb FORCE
-	$(call route_stamp,12_detail_route,flow/finish.tcl flow/clock_roots.tcl flow/final_report.tcl flow/sram_hold.tcl)
+	$(call route_stamp,12_detail_route,flow/finish.tcl flow/clock_roots.tcl flow/extract.tcl flow/final_report.tcl flow/sram_hold.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
 
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/stamps/13_final
 	$(call run_layout,flow/finish.tcl,,13_final)
+	EXTRACT_DEF=$(FLOW_BUILD)/final/final.def EXTRACT_SPEF=$(FLOW_BUILD)/final/final.spef \
+		$(OPENROAD) -exit -no_init -threads 4 flow/extract.tcl > $(FLOW_BUILD)/logs/13_final_extract.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/13_final_extract.log; exit 1; }
 	$(foreach corner,$(REPAIR_CORNERS),$(foreach sdc,$(FLOW_SDC) $(SHIFT_SDC),\
 		$(call run_layout,flow/final_report.tcl,FLOW_CORNERS=$(corner) FLOW_SDC=$(sdc),13_final_$(notdir $(basename $(sdc)))_$(corner));))
 
-# The final report's checks of parasitics and of hold at the SRAM inputs must stop it on each bad input kept
-# in tests/cases.
-FINAL_CASES := annotation_unwired_net sram_hold_margin_60
+# The final report's checks of parasitics, clock edges and hold at the SRAM inputs must stop it on each bad
+# input kept in tests/cases.
+FINAL_CASES := annotation_unwired_net sram_hold_margin_60 clock_gate_disabled
 final_case_line_annotation_unwired_net := ^FAIL annotation case:
 final_case_line_sram_hold_margin_60 := ^FAIL sram hold:
+final_case_line_clock_gate_disabled := ^FAIL clock edges case
 
 check-final-cases: $(FLOW_BUILD)/13_final.odb
 	@$(foreach case,$(FINAL_CASES),\
@@ -168,7 +174,7 @@ HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
 HANDOFF_MODES := $(foreach sdc,$(HANDOFF_SDCS),$(notdir $(basename $(sdc))))
 HANDOFF_FUNC_MODE := $(notdir $(basename $(FLOW_SDC)))
-HANDOFF_LAYOUT := $(FLOW_BUILD)/13_final.odb flow/handoff_corners.tcl $(FLOW_COMMON)
+HANDOFF_LAYOUT := $(FLOW_BUILD)/13_final.odb $(FLOW_BUILD)/final/final.spef flow/handoff_corners.tcl $(FLOW_COMMON)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/helmsley_p2p,.gds .v _scan_chains.txt .lef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/helmsley_p2p_$(corner).spef $(HANDOFF)/helmsley_p2p_$(corner).lib)
@@ -253,8 +259,8 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(corner))))
 
 # final slack of the flow
-# The worst setup and hold slack of each mode and corner on the flow's own extraction, which the read-back of
-# the views must meet.
+# The worst setup and hold slack of each mode and corner on the final extraction, which the read-back of the
+# views must meet.
 define final_slack_rules
 $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
 	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/final_slack.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))

@@ -3,9 +3,9 @@ set input_db 13_final
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The view is the final extraction, which every corner shares, as it does at sign-off.
 set target $::env(HANDOFF_SPEF)
-write_spef $target.part
+file copy -force $build/final/final.spef $target.part
 
 # nets in the file
 # Names are compared without their escapes, which the SPEF and the database write differently.

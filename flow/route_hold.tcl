@@ -13,9 +13,20 @@ check_annotation route_hold_before
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 # Only the ends that miss are repaired, because in shift an end that meets hold can lie on a setup path of func.
+proc set_hold_uncertainty {value} {
+    foreach sdc $::flow_modes {
+        set_mode [file rootname [file tail $sdc]]
+        set_clock_uncertainty -hold $value [all_clocks]
+    }
+    set_mode [file rootname [file tail [lindex $::flow_modes 0]]]
+}
+set_hold_uncertainty [expr {$hold_uncertainty + $routed_hold_guard}]
+report_worst_slack -min -digits 1
 repair_routed_hold $routed_hold_margin $rules $routed_setup_margin
+set_hold_uncertainty $hold_uncertainty
 extract_parasitics -for_timing -ext_model_file $rules
 check_annotation route_hold
+check_clock_edges route_hold
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 

@@ -109,6 +109,11 @@ set route_threads 4
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 6
+# The router's extraction read hold kinder than sign-off's by up to 5.3 ps at the fast corner (3.1 ps at the
+# 99th percentile of shift, run r10's layout), so the routed repair adds this guard to the constraints' hold
+# uncertainty of 8 ps and takes every end below it for a miss.
+set hold_uncertainty 8
+set routed_hold_guard 6
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
 # setup worse than the flow
 set routed_setup_margin 10
