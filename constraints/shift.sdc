@@ -74,6 +74,13 @@ set_input_delay {*}$scan_outside -min 0 $functional_inputs
 set_output_delay {*}$scan_outside -max 1000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
+# test inputs
+# scan_en and test_mode stay at 1 through the whole of shift and change only between modes, with scan_clk
+# stopped, so they keep a bound of one scan_clk period at the clock gates' test enables and no hold check.
+set test_inputs [get_ports {scan_en test_mode}]
+set_max_delay 5000 -ignore_clock_latency -from $test_inputs
+set_false_path -hold -from $test_inputs
+
 # reset inputs
 # The resets stay asynchronous in shift, where test_mode holds the synchronized resets inactive, so they keep the
 # bound of one core_clk period and no hold check.

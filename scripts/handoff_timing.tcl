@@ -37,7 +37,12 @@ foreach line [split $annotation \n] {
         set partial_count $count
     } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
         set pin [get_pins -quiet [string map {\\ ""} $name]]
-        if {$pin eq ""} { set pin [get_ports -quiet [string map {\\ ""} $name]] }
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
+            set pin [get_ports -quiet [string map {\\ ""} $name]]
+            set net [get_nets -quiet [string map {\\ ""} $name]]
+        }
         if {$pin eq ""} {
             verdict 0 spef "annotation names $name, which the netlist does not have"
             continue
@@ -47,10 +52,10 @@ foreach line [split $annotation \n] {
             continue
         }
         set loads 0
-        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        foreach other [get_pins -quiet -of_objects $net] {
             if {[get_property $other direction] in {input inout}} { incr loads }
         }
-        foreach port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        foreach port [get_ports -quiet -of_objects $net] {
             if {[get_property $port direction] in {output inout}} { incr loads }
         }
         if {$loads} { lappend missing $name } else { incr unloaded }
