@@ -4,6 +4,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/bench.mk
 include tools/bench.mk
+include scripts/unit.mk
 
 SIGNOFF_CONFIG := signoff/helmsley_p2p.toml
 SIGNOFF_CORES ?= 4
