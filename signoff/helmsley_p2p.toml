@@ -39,6 +39,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan registers are swapped in after the floorplan and stitched after global placement"
 
+# bench runs outside the sign-off list of design.json, which holds twelve at most
+[[extra_bench]]
+top = "p2p_tb"
+files = ["tb/p2p_tb_pkg.sv", "tb/p2p_tb_axi.sv", "tb/p2p_tb_crossbar.sv", "tb/p2p_tb_reset_monitor.sv",
+         "tb/p2p_tb_root_port.sv", "tb/p2p_tb_walker.sv", "tb/p2p_tb.sv"]
+plusargs = ["+test=invalidate", "+test=high_row", "+test=startup_command"]
+
 # ports that the locked limits leave open, at the budgets of the integration notes
 [[timing.port]]
 name = "xb_ready"
