@@ -18,11 +18,13 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 .PHONY: ci function early signoff-lock check-route signoff
 
 # checks of every landing
-# The bench with coverage and mutants, the flow to GDS, equivalence of the final netlist to the RTL (and its
-# bad case), the floorplan and scan targets, router violations and slack, the final report's SRAM hold and
-# annotation bad cases, and the early constraint check. Each step stops the run on a failure.
-ci: function gds equiv equiv-case check-floorplan check-route check-final-cases early
-	@echo "ci: function, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
+# The bench with coverage and mutants, the unit benches, the bench from an unknown and from random starts
+# (each with its bad case), the flow to GDS, equivalence of the final netlist to the RTL (and its bad case),
+# the floorplan and scan targets, router violations and slack, the final report's SRAM hold and annotation
+# bad cases, and the early constraint check. Each step stops the run on a failure.
+ci: function unit bench-unknown bench-random bench-random-case gds equiv equiv-case check-floorplan check-route \
+	check-final-cases early
+	@echo "ci: function, unit, bench-unknown, bench-random, bench-random-case, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
 
 signoff-lock:
 	signoff lock
