@@ -158,5 +158,10 @@ Not run
 -------
 
 The random words column is from the bench of commit 2fd0600, every seed over the whole list. Sign-off's bench with coverage and mutants was not run on the bench of
-commit 2fd0600. The gate-level netlist was not run from an unknown or random start, and no seed beyond 3
-was run in the two-state build. The targets are not part of ``make ci``.
+commit 2fd0600. No netlist was simulated in this run, and no seed beyond 3 was run in the two-state build.
+The targets are not part of ``make ci``.
+
+Correction: sign-off's gate-level simulation runs every run of the bench list on the synthesized and on the
+final netlist from three random starts and from all ones. In r10, on the RTL of commit e989e47, each of the
+12 runs passed on both netlists from all four starts. Only the four-state unknown start has not been run on
+a netlist.
