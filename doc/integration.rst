@@ -52,7 +52,8 @@ Supplies
 
 The block's supplies are VDD and VSS, brought to block pins on M9 by a coarse mesh on M8 and M9. The die
 grid connects to every M9 pin. The block uses M1 to M7 for signals. Static IR drop is at most 3% per rail
-inside the block, counted from its M9 pins, with each SRAM taken at 3 mW. The drop of the die grid above
+inside the block, counted from its M9 pins. Sign-off computes it at the workload's power with 3 mW added to
+each SRAM's own Liberty power, which puts each SRAM at 6.1 to 9.1 mW in r10. The drop of the die grid above
 the pins is not included.
 
 Timing budgets
@@ -597,9 +598,41 @@ Area, drop and power
 Hold buffers are 2.37% of the cell area, 494.7 of 20,829.2 um2 in 5,731 buffers, and SLVT cells 7.3% of
 104,793 (cell check). The worst static IR drop is 1.34% (9.36 mV) on VSS and 1.27% (8.88 mV) on VDD, at
 the parking SRAM ``u_miss.u_park_high``, counted from the block's M9 pins. The power is 244.8 mW at TT in
-the sign-off workload, of which the SRAM macros draw 212.0 mW (3 mW each, as the limits state), the clock
-9.6 mW and leakage 3.5 mW. All three are sign-off's figures and estimates, since the SRAM power views are
-the limits' figure.
+the sign-off workload, the clock draws 9.6 mW of it and leakage is 3.5 mW. The SRAM macros draw 212.0 mW,
+the sum of two parts. Their Liberty views give 134.0 mW, and the limits add 3 mW to each of the 26 macros,
+78.0 mW in all. Power and IR drop are therefore computed at more than 3 mW for each SRAM, 8.15 mW on
+average. All three are sign-off's figures and estimates, since the SRAM power rests on typical-only
+Liberty views and the limits' 3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - SRAM macros (sign-off power report of r10)
+     - count
+     - Liberty, mean each (mW)
+     - with the 3 mW (mW)
+     - total (mW)
+   * - IOTLB tag and data, ``fakeram_256x64``
+     - 8
+     - 3.09
+     - 6.09
+     - 48.7
+   * - payload, ``fakeregfile_128x64``
+     - 16
+     - 6.07
+     - 9.07
+     - 145.1
+   * - parking, ``fakeregfile_64x64``
+     - 2
+     - 6.05
+     - 9.05
+     - 18.1
+   * - all
+     - 26
+     - 134.0 in all
+     - 8.15 on average
+     - 212.0
 
 The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed
 or routed in a top.

@@ -634,8 +634,9 @@ Power grid
 
 Standard-cell rails run on M1 and M2. A mesh on M5 and M6 covers the L, and a coarse mesh on M8 and M9 carries
 VDD and VSS to the block pins on M9. Each SRAM's M4 supply pins are joined to the M5 straps over it.
-Static IR drop is at most 3% per rail, with each SRAM taken at 3 mW (78 mW for the 26 macros). The block is
-one level, so the whole 3% belongs to it, counted from its M9 pins.
+Static IR drop is at most 3% per rail. The limits add 3 mW to each SRAM's own Liberty power (78 mW for the
+26 macros), so power and the drop are computed at more than 3 mW an SRAM. The block is one level, so the
+whole 3% belongs to it, counted from its M9 pins.
 
 Clock trees
 -----------

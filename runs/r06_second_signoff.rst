@@ -104,7 +104,7 @@ Among its figures (report.json, and 17 of them in runs/signoff.csv):
      - 252.72 x 252.72 um, 63,867 um2; 250.56 x 250.56 um
    * - IR drop, VDD and VSS
      - 1.27% and 1.34% at the parking SRAM ``u_miss.u_park_high``
-   * - power (typical, macros at 3 mW each as the limits state)
+   * - power (typical, the limits' 3 mW added to each macro's Liberty power)
      - 244.6 mW
    * - clock skew, clock slew, port skew (sign-off's own reading)
      - 22.9 ps, 34.7 ps, 11.6 ps

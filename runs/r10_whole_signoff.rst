@@ -192,6 +192,11 @@ faster clock roots. The survivors of the mutant draw are the five that doc/desig
 mutants) discusses: IOTLB sweep bit 8, the counter upper-half flags 13, 93 and 108, and scoreboard row
 50's verdict gate 95.
 
+Power and IR drop rest on the SRAMs' typical-only Liberty views as well, and sign-off adds the limits'
+3 mW to each SRAM's own Liberty power. The 26 SRAMs draw 212.0 mW of the 244.8 mW, 134.0 mW from their
+Liberty views and 78.0 mW from the 3 mW added to each, about 8.15 mW an SRAM (``macro_power_mw`` and
+power/instances.tsv of this run's report). The IR drop is computed at that power.
+
 Own checks
 ----------
 
