@@ -2,7 +2,8 @@ r10: clock roots in SLVT, hand-off constraints per corner, whole sign-off from a
 ===============================================================================================
 
 This run signs off the RTL of commit e989e47 (finding BR-1) with the SRAM hold margin of r09, on the
-frozen 252.72 um outline. It is the run that issue 8 asks for and the layout that is handed off.
+frozen 252.72 um outline. It is the whole sign-off of that RTL from a clean checkout, and its layout is
+the one handed off.
 
 Before the run
 --------------
