@@ -198,6 +198,44 @@ Power and IR drop rest on the SRAMs' typical-only Liberty views as well, and sig
 Liberty views and 78.0 mW from the 3 mW added to each, about 8.15 mW an SRAM (``macro_power_mw`` and
 power/instances.tsv of this run's report). The IR drop is computed at that power.
 
+Hit latency
+-----------
+
+The bench's ``FIGURE hit_latency_cycles`` is counted at the ports, from the ``rp_`` transfer of a header to
+its first cycle on ``xb_``, so it includes the ingress registers and the FIFO's pointer synchronizers.
+Sign-off took 12 cycles from the workload run and 12 to 13 from ``+test=latency``. The specification's
+measure, from the ingress FIFO read to the egress port register without contention, lies inside the block,
+where the bench may not reach. The RTL's hit check covers it. On an idle engine it follows a header from
+its FIFO read and fails unless the header is on ``xb_`` in the ninth cycle after the read, and it lets the
+header go on a miss, a fault or ``xb_ready`` low. Sign-off's bench compiles the check, and no bench run
+of r10 failed it.
+
+How many hits the check judged was counted after the record. Sign-off's bench of the same RTL and bench
+(``signoff run signoff/helmsley_p2p.toml -j 4 --only lock,design,bench``) again printed
+``FIGURE hit_latency_cycles 13`` in ``+test=latency`` and 12 in the workload run. Its build was repeated
+with a monitor bound into the design that counts the core cycles from each header's FIFO read to its first
+beat on ``xb_`` and the hit checks that reach their ninth cycle. The monitor is not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - run
+     - FIFO read to port register (core cycles)
+     - hit checks that reached the ninth cycle
+   * - ``+test=latency``, 16 hits on an idle engine
+     - 9 on each
+     - 16, all held
+   * - ``+test=latency``, 8 warm-up reads (misses)
+     - 25 to 42, walks included
+     - none (a miss lets the header go)
+   * - ``+test=workload``
+     - not counted, since hits pass misses there
+     - 7, all held
+
+``make -C tests/unit/top_smoke run`` counts the same checks in its own traffic and gave 5, all held. The
+limit of 9 cycles is met on every hit measured.
+
 Own checks
 ----------
 
