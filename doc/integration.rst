@@ -318,11 +318,12 @@ less the capture clock's latency, plus the register's setup time, at the worst e
 Hand-off note, run r10
 ----------------------
 
-The figures below are of run r10, the release run: ``make signoff`` with ``--release`` from a clean
-checkout of commit 50ed9c0 into an empty build folder, which ended in ````SIGNOFF PASS helmsley_p2p: 28 passed````. Each names its
-source: the sign-off report of r10, the project's own checks that ``make signoff`` ran after it on the same
-layout, or the read-back of the views that ``make handoff`` built from that layout in the same build
-folder (``make check-handoff``). A figure marked as an estimate rests on the SRAM macros' timing or power
+The figures below are of run r10, the whole sign-off that ``make signoff`` ran without ``--release`` from a
+clean checkout of commit 50ed9c0, which ended ``SIGNOFF PASS helmsley_p2p: 28 passed``. The release run r11
+gave the same figures, the RTL simulation's wall time aside. Each figure names its source: the sign-off
+report of r10, the project's own checks that ``make signoff`` ran after it on the same layout, or the
+read-back of the views that ``make handoff`` built from that layout in the same build folder (``make
+check-handoff``). A figure marked as an estimate rests on the SRAM macros' timing or power
 views, which exist at the typical corner only and take a 10% derate at every corner.
 
 Flow, views and sign-off
