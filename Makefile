@@ -3,6 +3,7 @@ include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/bench.mk
+include scripts/latency.mk
 include tools/bench.mk
 
 SIGNOFF_CONFIG := signoff/helmsley_p2p.toml

@@ -20,12 +20,12 @@ $(BENCH_BUILD)/case/$(notdir $(BENCH_CASE_FILE)): $(BENCH_CASE_FILE) $(BENCH_CAS
 
 # two-state bench build
 # Registers and memories start random with +verilator+rand+reset+2, but a memory gets one value in every word.
-# $(1) build folder, $(2) files
+# $(1) build folder, $(2) files, $(3) further options
 define bench_verilate
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SIDEEFFECT --timescale 1ns/1ps \
-		--assert --x-initial unique --x-assign unique -O3 -j 4 --top-module p2p_tb -Mdir $(1) $(2) \
+		--assert --x-initial unique --x-assign unique -O3 -j 4 --top-module p2p_tb -Mdir $(1) $(3) $(2) \
 		> $(1)/build.log 2>&1 || { grep -m20 '%Error' $(1)/build.log; exit 1; }
 endef
 
