@@ -20,9 +20,10 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 # checks of every landing
 # The bench with coverage and mutants, the flow to GDS, equivalence of the final netlist to the RTL (and its
 # bad case), the floorplan and scan targets, router violations and slack, the final report's SRAM hold and
-# annotation bad cases, and the early constraint check. Each step stops the run on a failure.
-ci: function gds equiv equiv-case check-floorplan check-route check-final-cases early
-	@echo "ci: function, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
+# annotation bad cases, the early constraint check, and the hit latency with its bad case. Each step stops
+# the run on a failure.
+ci: function gds equiv equiv-case check-floorplan check-route check-final-cases early latency latency-case
+	@echo "ci: function, gds, equiv, check-floorplan, check-route, check-final-cases, early, latency and latency-case passed"
 
 signoff-lock:
 	signoff lock

@@ -38,8 +38,8 @@ $(LATENCY_BUILD)/case/$(notdir $(LATENCY_CASE_FILE)): $(LATENCY_CASE_FILE) $(LAT
 # The RTL's own hit check fails there too and would stop the run at once, so the run goes on past its errors
 # and the monitor must be what fails the check.
 latency-case: $(LATENCY_BUILD)/case_bench/Vp2p_tb
-	timeout 600 $< +test=latency $(LATENCY_ARGS) +verilator+error+limit+1000 < /dev/null > $(LATENCY_BUILD)/case/latency.log 2>&1; \
-		echo "exit $$?" >> $(LATENCY_BUILD)/case/latency.log
+	timeout 600 $< +test=latency $(LATENCY_ARGS) +verilator+error+limit+1000 < /dev/null \
+		> $(LATENCY_BUILD)/case/latency.log 2>&1; echo "exit $$?" >> $(LATENCY_BUILD)/case/latency.log
 	@if bash scripts/latency_check.sh $(LATENCY_BUILD)/case/latency.log $(LATENCY_LIMIT) \
 		> $(LATENCY_BUILD)/case/check.log 2>&1; then \
 		echo "FAIL latency case: the check passed the case copy, see $(LATENCY_BUILD)/case/check.log"; exit 1; fi
