@@ -210,28 +210,31 @@ its FIFO read and fails unless the header is on ``xb_`` in the ninth cycle after
 header go on a miss, a fault or ``xb_ready`` low. Sign-off's bench compiles the check, and no bench run
 of r10 failed it.
 
-How many hits the check judged was counted after the record. Sign-off's bench of the same RTL and bench
-(``signoff run signoff/helmsley_p2p.toml -j 4 --only lock,design,bench``) again printed
-``FIGURE hit_latency_cycles 13`` in ``+test=latency`` and 12 in the workload run. Its build was repeated
-with a monitor bound into the design that counts the core cycles from each header's FIFO read to its first
-beat on ``xb_`` and the hit checks that reach their ninth cycle. The monitor is not in the repository.
+The specification's measure was taken after the record by ``make latency`` on commit eb434a9, whose RTL,
+bench and bench list are those of r10. The target builds the sign-off bench with a monitor bound into the
+design and runs ``+test=latency`` and the workload run. The monitor follows each header by its scoreboard
+entry from its FIFO read to its first cycle on ``xb_``. A hit counts as without contention when no other
+header was inside at its read and ``xb_ready`` stayed high, and the target fails if such a hit takes more
+than 9 core cycles, if there is none, or if the run fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 30 30 40
 
    * - run
+     - hits without contention
      - FIFO read to port register (core cycles)
-     - hit checks that reached the ninth cycle
-   * - ``+test=latency``, 16 hits on an idle engine
+   * - ``+test=latency``
+     - 16
      - 9 on each
-     - 16, all held
-   * - ``+test=latency``, 8 warm-up reads (misses)
-     - 25 to 42, walks included
-     - none (a miss lets the header go)
    * - ``+test=workload``
-     - not counted, since hits pass misses there
-     - 7, all held
+     - 7
+     - 9 on each, and 9 on each of the 1,228 hits with contention
+
+The other headers (8 in ``+test=latency``, 32 in the workload run) were misses and are not counted. The
+bad case, ``make latency-case``, adds a register before the egress start in a copy of the RTL. The
+monitor then counts 10 cycles on each of the 16 hits and the target fails on its limit, as the RTL's hit
+check does. Both targets run in ``make ci``.
 
 ``make -C tests/unit/top_smoke run`` counts the same checks in its own traffic and gave 5, all held. The
 limit of 9 cycles is met on every hit measured.
