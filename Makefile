@@ -3,6 +3,7 @@ include tools/equiv.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/bench.mk
+include scripts/latency.mk
 include tools/bench.mk
 include scripts/unit.mk
 
@@ -19,12 +20,13 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 
 # checks of every landing
 # The bench with coverage and mutants, the unit benches, the bench from an unknown and from random starts
-# (each with its bad case), the flow to GDS, equivalence of the final netlist to the RTL (and its bad case),
-# the floorplan and scan targets, router violations and slack, the final report's SRAM hold and annotation
-# bad cases, and the early constraint check. Each step stops the run on a failure.
-ci: function unit bench-unknown bench-random bench-random-case gds equiv equiv-case check-floorplan check-route \
-	check-final-cases early
-	@echo "ci: function, unit, bench-unknown, bench-random, bench-random-case, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
+# (each with its bad case), the hit latency (and its bad case), the flow to GDS, equivalence of the final
+# netlist to the RTL (and its bad case), the floorplan and scan targets, router violations and slack, the final
+# report's clock edge, SRAM hold and annotation bad cases, and the early constraint check. Each step stops the
+# run on a failure.
+ci: function unit bench-unknown bench-random bench-random-case latency latency-case gds equiv equiv-case \
+	check-floorplan check-route check-final-cases early
+	@echo "ci: function, unit, bench-unknown, bench-random, bench-random-case, latency, latency-case, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
 
 signoff-lock:
 	signoff lock

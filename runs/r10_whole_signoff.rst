@@ -2,7 +2,8 @@ r10: clock roots in SLVT, hand-off constraints per corner, whole sign-off from a
 ===============================================================================================
 
 This run signs off the RTL of commit e989e47 (finding BR-1) with the SRAM hold margin of r09, on the
-frozen 252.72 um outline. It is the run that issue 8 asks for and the layout that is handed off.
+frozen 252.72 um outline. It is the whole sign-off of that RTL from a clean checkout, and its layout is
+the one handed off.
 
 Before the run
 --------------
@@ -191,6 +192,52 @@ corner only; sign-off says so in its slack notes. The hold buffers grew with the
 faster clock roots. The survivors of the mutant draw are the five that doc/design_review.rst (Surviving
 mutants) discusses: IOTLB sweep bit 8, the counter upper-half flags 13, 93 and 108, and scoreboard row
 50's verdict gate 95.
+
+Power and IR drop rest on the SRAMs' typical-only Liberty views as well, and sign-off adds the limits'
+3 mW to each SRAM's own Liberty power. The 26 SRAMs draw 212.0 mW of the 244.8 mW, 134.0 mW from their
+Liberty views and 78.0 mW from the 3 mW added to each, about 8.15 mW an SRAM (``macro_power_mw`` and
+power/instances.tsv of this run's report). The IR drop is computed at that power.
+
+Hit latency
+-----------
+
+The bench's ``FIGURE hit_latency_cycles`` is counted at the ports, from the ``rp_`` transfer of a header to
+its first cycle on ``xb_``, so it includes the ingress registers and the FIFO's pointer synchronizers.
+Sign-off took 12 cycles from the workload run and 12 to 13 from ``+test=latency``. The specification's
+measure, from the ingress FIFO read to the egress port register without contention, lies inside the block,
+where the bench may not reach. The RTL's hit check covers it. On an idle engine it follows a header from
+its FIFO read and fails unless the header is on ``xb_`` in the ninth cycle after the read, and it lets the
+header go on a miss, a fault or ``xb_ready`` low. Sign-off's bench compiles the check, and no bench run
+of r10 failed it.
+
+The specification's measure was taken after the record by ``make latency`` on commit eb434a9, whose RTL,
+bench and bench list are those of r10. The target builds the sign-off bench with a monitor bound into the
+design and runs ``+test=latency`` and the workload run. The monitor follows each header by its scoreboard
+entry from its FIFO read to its first cycle on ``xb_``. A hit counts as without contention when no other
+header was inside at its read and ``xb_ready`` stayed high, and the target fails if such a hit takes more
+than 9 core cycles, if there is none, or if the run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - run
+     - hits without contention
+     - FIFO read to port register (core cycles)
+   * - ``+test=latency``
+     - 16
+     - 9 on each
+   * - ``+test=workload``
+     - 7
+     - 9 on each, and 9 on each of the 1,228 hits with contention
+
+The other headers (8 in ``+test=latency``, 32 in the workload run) were misses and are not counted. The
+bad case, ``make latency-case``, adds a register before the egress start in a copy of the RTL. The
+monitor then counts 10 cycles on each of the 16 hits and the target fails on its limit, as the RTL's hit
+check does. Both targets run in ``make ci``.
+
+``make -C tests/unit/top_smoke run`` counts the same checks in its own traffic and gave 5, all held. The
+limit of 9 cycles is met on every hit measured.
 
 Own checks
 ----------
