@@ -194,9 +194,15 @@ order from ``scan_in[i]`` to ``scan_out[i]`` and with each lockup latch named wh
 register passes its inverted output to the next, and timing repair has put buffers and inverters into some
 links, so the polarity of a chain must be taken from the netlist.
 
-Shift must be timed with the clock gates passing ``scan_clk``. In shift ``test_mode`` holds the test enable
-of every clock gate at 1, and OpenSTA then passes no rising edge through the gate, so a top-level timer of
-that kind leaves the registers behind the gates untimed. The sign-off timer times them.
+Shift must be timed with the clock gates passing ``scan_clk``. The shift constraints hold ``test_mode``
+and ``scan_en`` at 1 on the first cells past their buffer and inverter trees (the root mux selects, the
+reset gates and the SE pins of the scan registers) and give the clock gates' test enables no case
+analysis. Held at 1 there, SE makes the kit's clock gate keep only its conditional falling arc from CLK to
+GCLK, and OpenSTA then passes no rising edge to the registers behind the gate. Left free, it keeps the
+unconditional arc, which passes both edges as a gate held open does. The test enables are bounded instead
+by one ``scan_clk`` period from the ports, with no hold check. A top-level timer must not put the case
+analysis back on the ports: OpenSTA then sees a rising edge at 5,114 of the 36,267 register clock pins of
+the r10 layout.
 
 Hand-off
 --------
@@ -232,10 +238,13 @@ runs shared the machine.
      - constraints/func.sdc and constraints/shift.sdc with each port reference resolved to the register
        nearest the mean clock arrival, chosen on extracted wires in a session with that corner alone, as
        sign-off chooses it. A single file for all corners, chosen with the three loaded, read setup at SS
-       and hold at FF 1.1 ps above the flow, over the read-back's 1 ps tolerance
+       and hold at FF 1.1 ps above the flow, over the read-back's 1 ps tolerance. In shift, the case
+       analysis of ``test_mode`` and ``scan_en`` is written out pin by pin
    * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_typical.spef``, ``helmsley_p2p_fast.spef``
      - extracted parasitics of every net with a load
-     - ``extract_parasitics`` with the kit's rcx_patterns.rules and ``write_spef``, in a session per corner
+     - a copy of the final extraction: OpenROAD's ``extract_parasitics`` of the final DEF with the kit's
+       rcx_patterns.rules and the platform's cut resistances, which gives sign-off's file of the same
+       layout in every line but the date
    * - ``helmsley_p2p_slow.lib``, ``helmsley_p2p_typical.lib``, ``helmsley_p2p_fast.lib``
      - timing model of the ports in func, library helmsley_p2p_slow, helmsley_p2p_typical or
        helmsley_p2p_fast
@@ -251,7 +260,7 @@ timing models constrains the block's ports itself.
 
 An extraction that leaves out a net with a load fails its corner, and the incomplete file is kept beside
 the view as a ``.part`` file. A net without a load and without wires may be left out. The kit's
-extraction rules have a single process model, so the three SPEF files hold the same values.
+extraction rules have a single process model, so the three SPEF files are one file.
 
 The timing models are written from the func hand-off constraints without their ``set_driving_cell`` line,
 because the model would otherwise count the port's driver into every arc, and each corner has a session of
@@ -268,9 +277,9 @@ Read-back
 
 ``make check-handoff`` reads every view back in fresh sessions, other than those that wrote them, and
 fails on a missing view, a session that stops, a verdict that is missing, a view read with warnings or
-errors, or a mismatch. It first runs two bad views, which the scripts in tests/cases make from the good
-ones (a SPEF with the parasitics of one loaded net left out, and an abstract with one signal pin left
-out), and each must fail.
+errors, or a mismatch. It first runs three bad views, which the scripts in tests/cases make from the good
+ones (a SPEF with the parasitics of one loaded net left out, shift constraints with the case analysis on
+the ports, and an abstract with one signal pin left out), and each must fail.
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +303,9 @@ out), and each must fail.
        listed registers and latches to ``scan_out``, with only buffers and inverters between them
    * - SDC, SPEF
      - OpenSTA with the netlist, one session a mode and corner
-     - the SDC reads without a warning, every net with a load has parasitics, and the worst setup and hold
-       slack are within 1 ps of the flow's final slack for the same mode and corner
+     - the SDC reads without a warning, every net with a load has parasitics, every register clock pin
+       sees a rising clock edge, and the worst setup and hold slack are within 1 ps of the flow's final
+       slack for the same mode and corner
    * - Liberty
      - OpenSTA, the model alone in a wrapper, against the netlist with its SPEF
      - it has every port of the netlist with its direction, a setup, hold and clock-to-output arc per
@@ -303,8 +313,8 @@ out), and each must fail.
        within 1 ps of the block's own
 
 The flow's final slack comes from a session of the layout tool per mode and corner, on the final database
-with the flow's own extraction, which reads the mode's constraints once the wires are extracted, as
-sign-off does. The final report reads them before extraction, which can choose another reference register.
+with the final extraction, which reads the mode's constraints once the parasitics are in, as sign-off does.
+The final report reads them before, which can choose another reference register.
 
 The models are compared at the conditions that they are written for: the func constraints without the
 driver, zero slew at every port and the constraints' 4 fF on every output. A setup figure is then the

@@ -711,6 +711,16 @@ Margins
 The constraints hold the margins that sign-off times: each clock's setup uncertainty (table above) and 8 ps
 of hold uncertainty. The layout flow keeps more in its own timing, which sign-off never reads.
 
+The routed repair times on the router's own extraction, which read hold kinder than sign-off's on the r10
+layout: by 0.6 ps at the median and 5.3 ps at most over the 3,000 worst hold ends of each mode at FF, the
+difference lying in the clock wires of the capture side. Its worst shift hold was 5.98 ps on
+``u_sb.g_row[31].header_row[70]``, where sign-off read 3.93 ps on ``u_sb.g_row[35].header_row[115]``
+(6.63 ps in the router's report). Both read that path with the same derates, the data arrival
+within 0.2 ps and common path pessimism within 0.3 ps, and the capture clock 3.0 ps later at sign-off. The
+routed repair therefore adds a guard of 6 ps, the largest difference rounded up, to the hold uncertainty
+and takes every end below it for a miss. The final timing and the hand-off SPEF read OpenROAD's
+extraction of the final DEF, which equals sign-off's.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 12 48
@@ -727,6 +737,9 @@ of hold uncertainty. The layout flow keeps more in its own timing, which sign-of
    * - setup and hold, repair of the routed design
      - 10 and 6
      - every end, for the difference from sign-off's extraction (run r06)
+   * - hold guard of the routed repair, on top of the 8 ps of uncertainty
+     - 6
+     - every end, which counts as a miss below it
    * - hold at the SRAM inputs
      - 19
      - data, address and enable inputs of the 26 macros
