@@ -13,7 +13,7 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # GCLK, and OpenSTA then passes no rising edge to the registers behind it. A free SE leaves the unconditional arc,
 # which passes both edges of scan_clk as a gate held open does, and times the gate's enable against scan_clk.
 proc shift_case_pins {port} {
-    set pins {0 {} 1 {}}
+    set pins {0 {} 1 {} gate {}}
     set front [list [get_nets $port] 1]
     while {[llength $front]} {
         set next {}
@@ -24,7 +24,9 @@ proc shift_case_pins {port} {
                 if {[regexp {^(BUF|HB|INV)} $master kind]} {
                     set output [get_pins -of_objects $cell -filter "direction == output"]
                     lappend next [get_nets -of_objects $output] [expr {$kind eq "INV" ? 1 - $value : $value}]
-                } elseif {![string match ICG* $master]} {
+                } elseif {[string match ICG* $master]} {
+                    dict lappend pins gate $pin
+                } else {
                     dict lappend pins $value $pin
                 }
             }
@@ -33,10 +35,13 @@ proc shift_case_pins {port} {
     }
     return $pins
 }
+set gate_enables {}
 foreach port {test_mode scan_en} {
-    dict for {value pins} [shift_case_pins $port] {
-        if {[llength $pins]} { set_case_analysis $value $pins }
+    set found [shift_case_pins $port]
+    foreach value {0 1} {
+        if {[llength [dict get $found $value]]} { set_case_analysis $value [dict get $found $value] }
     }
+    lappend gate_enables {*}[dict get $found gate]
 }
 
 # clock tree
@@ -76,9 +81,9 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # test inputs
 # scan_en and test_mode stay at 1 through the whole of shift and change only between modes, with scan_clk
-# stopped, so they keep a bound of one scan_clk period at the clock gates' test enables and no hold check.
+# stopped, so the clock gates' test enables keep the resets' bound of one core_clk period and no hold check.
 set test_inputs [get_ports {scan_en test_mode}]
-set_max_delay 5000 -ignore_clock_latency -from $test_inputs
+set_max_delay 909.09 -ignore_clock_latency -from $test_inputs -to $gate_enables
 set_false_path -hold -from $test_inputs
 
 # reset inputs

@@ -14,10 +14,17 @@ report_tns -min -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Shift is repaired for hold alone. Hold is repaired only at the ends that miss, because the scan paths
+# Shift is repaired for setup on the test input trees alone. Hold is repaired only at the ends that miss, because the scan paths
 # between neighbours meet it narrowly by the thousand, and padding them took 10,000 buffers.
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin
+} else {
+    # The trees of scan_en and test_mode reach the clock gates' test enables, which shift alone bounds.
+    # They are kept from every other repair, so they are freed for this one.
+    source [file join [file dirname [info script]] case_trees.tcl]
+    keep_case_trees 0
+    repair_timing -setup -setup_margin $setup_margin
+    keep_case_trees 1
 }
 repair_missed_hold $hold_margin
 check_clock_edges cts_$mode

@@ -17,13 +17,18 @@ report_tns -min -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Shift is repaired for hold alone. Hold is repaired only at the ends that miss, because the scan paths
+# Shift is repaired for setup on the test input trees alone. Hold is repaired only at the ends that miss, because the scan paths
 # between neighbours meet it narrowly by the thousand, and padding them took 10,000 buffers.
 if {$mode eq "func"} {
     # limits on the global routes, the trees of scan_en and test_mode among them (func holds them at 0)
     source [file join [file dirname [info script]] case_trees.tcl]
     repair_case_trees 0 $repair_slew_margin $repair_cap_margin
     repair_timing -setup -setup_margin $setup_margin
+} else {
+    source [file join [file dirname [info script]] case_trees.tcl]
+    keep_case_trees 0
+    repair_timing -setup -setup_margin $setup_margin
+    keep_case_trees 1
 }
 repair_missed_hold $hold_margin
 check_clock_edges global_route_$mode

@@ -30,20 +30,27 @@ foreach line $lines {
     }
 
     # case analysis of shift, written out pin by pin
+    if {$text eq "set gate_enables {}"} continue
     if {[regexp {^proc shift_case_pins } $text]} {
         uplevel #0 $text
         continue
     }
     if {[regexp {^foreach port \{([^\}]*)\} \{.*shift_case_pins} $text -> ports]} {
+        set gates {}
         foreach port $ports {
-            dict for {value pins} [shift_case_pins $port] {
+            set found [shift_case_pins $port]
+            foreach value {0 1} {
+                set pins [dict get $found $value]
                 puts "case analysis of $port: [llength $pins] pins at $value"
                 for {set first 0} {$first < [llength $pins]} {incr first 100} {
                     set names [lmap pin [lrange $pins $first [expr {$first + 99}]] { get_full_name $pin }]
                     lappend output "set_case_analysis $value \[get_pins {$names}\]"
                 }
             }
+            lappend gates {*}[lmap pin [dict get $found gate] { get_full_name $pin }]
         }
+        puts "clock gate test enables: [llength $gates]"
+        lappend output "set gate_enables \[get_pins {$gates}\]"
         continue
     }
 
