@@ -200,7 +200,8 @@ reset gates and the SE pins of the scan registers) and give the clock gates' tes
 analysis. Held at 1 there, SE makes the kit's clock gate keep only its conditional falling arc from CLK to
 GCLK, and OpenSTA then passes no rising edge to the registers behind the gate. Left free, it keeps the
 unconditional arc, which passes both edges as a gate held open does. The test enables are bounded instead
-by one ``scan_clk`` period from the ports, with no hold check. A top-level timer must not put the case
+by one ``core_clk`` period (909.09 ps) from the ports, as the resets are, with no hold check, and the flow
+repairs the trees of ``scan_en`` and ``test_mode`` for that bound in its shift sessions. A top-level timer must not put the case
 analysis back on the ports: OpenSTA then sees a rising edge at 5,114 of the 36,267 register clock pins of
 the r10 layout.
 

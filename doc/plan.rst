@@ -734,6 +734,9 @@ extraction of the final DEF, which equals sign-off's.
    * - hold, repair after the tree and on the global routes
      - 5
      - every end that misses
+   * - setup in shift, repair after the tree and on the global routes
+     - 10
+     - the clock gates' test enables, which the trees of ``scan_en`` and ``test_mode`` reach
    * - setup and hold, repair of the routed design
      - 10 and 6
      - every end, for the difference from sign-off's extraction (run r06)
