@@ -40,3 +40,13 @@ proc repair_case_trees {value slew_margin cap_margin} {
     set_case_analysis $value [get_ports $::case_ports]
     keep_case_trees 1
 }
+
+# The port buffers of scan_en and test_mode stay while the trees behind them are repaired for setup, which
+# would otherwise remove them.
+proc keep_port_buffers {} {
+    foreach name $::case_ports {
+        foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+        }
+    }
+}

@@ -23,6 +23,7 @@ if {$mode eq "func"} {
     # They are kept from every other repair, so they are freed for this one.
     source [file join [file dirname [info script]] case_trees.tcl]
     keep_case_trees 0
+    keep_port_buffers
     repair_timing -setup -setup_margin $setup_margin
     keep_case_trees 1
 }

@@ -27,6 +27,7 @@ if {$mode eq "func"} {
 } else {
     source [file join [file dirname [info script]] case_trees.tcl]
     keep_case_trees 0
+    keep_port_buffers
     repair_timing -setup -setup_margin $setup_margin
     keep_case_trees 1
 }
