@@ -17,3 +17,7 @@ puts $stream "corner $::env(FLOW_CORNERS)"
 puts $stream [format "setup_ps %.3f" [worst_slack -max]]
 puts $stream [format "hold_ps %.3f" [worst_slack -min]]
 close $stream
+
+# worst paths, for the comparison with sign-off's
+report_checks -path_delay max -digits 2
+report_checks -path_delay min -digits 2
