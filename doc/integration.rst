@@ -326,22 +326,24 @@ under 1 ps. A model written from other constraints, at another corner or with th
 errs by far more. The block's own setup figure is the model's definition: the data delay from the port
 less the capture clock's latency, plus the register's setup time, at the worst endpoint.
 
-Hand-off note, run r10
+Hand-off note, run r12
 ----------------------
 
-The figures below are of run r10, the whole sign-off that ``make signoff`` ran without ``--release`` from a
-clean checkout of commit 50ed9c0, which ended ``SIGNOFF PASS helmsley_p2p: 28 passed``. The release run r11
-gave the same figures, the RTL simulation's wall time aside. Each figure names its source: the sign-off
-report of r10, the project's own checks that ``make signoff`` ran after it on the same layout, or the
-read-back of the views that ``make handoff`` built from that layout in the same build folder (``make
-check-handoff``). A figure marked as an estimate rests on the SRAM macros' timing or power
-views, which exist at the typical corner only and take a 10% derate at every corner.
+The figures below are of run r12, the whole sign-off that ``make signoff`` ran without ``--release`` on the
+layout of commit 7e0dc88, which ended ``SIGNOFF PASS helmsley_p2p: 28 passed``. Each figure names its
+source: the sign-off report of r12, the project's own checks on the same layout, or the read-back of the
+views that ``make handoff`` built from that layout in the same build folder (``make check-handoff``). A
+figure marked as an estimate rests on the SRAM macros' timing or power views, which exist at the typical
+corner only and take a 10% derate at every corner.
 
 Flow, views and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back passed every check, and both bad views failed as they must. The flow's final slack and the
-read-back agree within 0.9 ps in every mode and corner.
+The read-back passed every check, and its three bad views failed as they must. The flow's final slack and
+the read-back agree within 0.69 ps in every mode and corner, and every one of the 36,267 register clock
+pins sees a rising edge in both modes at every corner. Since the SPEF view is the final extraction, which
+equals sign-off's, the flow and the views differ from sign-off only where the port budgets choose their
+reference register.
 
 .. list-table::
    :header-rows: 1
@@ -356,153 +358,126 @@ read-back agree within 0.9 ps in every mode and corner.
      - read-back
    * - func, SS
      - setup
-     - 7.09
-     - 6.30
-     - +6.32 (estimate)
-     - -0.79
+     - 33.04
+     - 32.87
+     - +32.89 (estimate)
+     - -0.17
      - pass
    * - func, SS
      - hold
-     - 20.48
-     - 20.48
-     - +20.55
-     - 0.00
+     - 25.17
+     - 25.16
+     - +25.16
+     - -0.01
      - pass
    * - func, TT
      - setup
-     - 99.01
-     - 98.61
-     - +97.43 (estimate)
-     - -0.40
+     - 110.87
+     - 110.84
+     - +109.56 (estimate)
+     - -0.03
      - pass
    * - func, TT
      - hold
-     - 12.91
-     - 12.90
-     - +12.89
+     - 16.26
+     - 16.25
+     - +16.25
      - -0.01
      - pass
    * - func, FF
      - setup
-     - 148.51
-     - 148.42
-     - +145.24 (estimate)
-     - -0.09
+     - 149.81
+     - 149.84
+     - +149.37 (estimate)
+     - +0.03
      - pass
    * - func, FF
      - hold
-     - 5.93
-     - 5.98
-     - +3.93
-     - +0.05
+     - 9.87
+     - 9.82
+     - +9.82
+     - -0.05
      - pass
    * - shift, SS
      - setup
-     - 858.08
-     - 858.09
-     - +859.61
-     - +0.01
+     - 410.65
+     - 411.34
+     - +411.34
+     - +0.69
      - pass
    * - shift, SS
      - hold
-     - 20.48
-     - 20.48
-     - +20.55
-     - 0.00
-     - pass
-   * - shift, TT
-     - setup
-     - 875.88
-     - 875.88
-     - +876.77
-     - 0.00
-     - pass
-   * - shift, TT
-     - hold
-     - 12.91
-     - 12.90
-     - +12.89
+     - 25.17
+     - 25.16
+     - +24.41
      - -0.01
      - pass
+   * - shift, TT
+     - setup
+     - 542.85
+     - 543.33
+     - +543.33
+     - +0.49
+     - pass
+   * - shift, TT
+     - hold
+     - 14.53
+     - 14.28
+     - +13.51
+     - -0.25
+     - pass
    * - shift, FF
      - setup
-     - 885.93
-     - 885.94
-     - +886.89
-     - +0.01
+     - 593.81
+     - 593.87
+     - +593.87
+     - +0.06
      - pass
    * - shift, FF
      - hold
-     - 5.93
-     - 6.83
-     - +3.93
-     - +0.90
+     - 6.14
+     - 5.91
+     - +7.62
+     - -0.23
      - pass
 
-In shift, OpenSTA passes no rising edge through the clock gates that ``test_mode`` holds open, and 31,153
-of the 36,267 register clock pins see no clock edge in the read-back. The flow's and the views' shift
-figures therefore leave out the same registers; only the sign-off figures cover them all. Hold at FF in
-shift is 0.9 ps better in the views than in the flow: the two timers choose different worst paths there
-(the views' worst is ``u_acl.s5_early_fault[0]`` to ``u_acl.s5_slot_valid``, a scan input), and the
-difference was not traced further.
+The worst hold at FF lies on the same path in all three: ``u_sb.g_row[30].walk_id_row[0]`` to
+``u_sb.g_row[37].walk_id_row[0]`` (scan input) in func, and ``rp_hdr[108]`` to ``u_ingress.in_hdr[108]``
+in shift. On that port path sign-off reads hold 1.7 ps above the views at FF and 0.8 ps below them at TT, which was not
+traced further. The shift setup figures end at the clock gates' test enables, which the constraints bound
+by 909.09 ps from ``scan_en`` and ``test_mode``.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - view
-     - read-back of the r10 views
+     - read-back of the r12 views
    * - LEF
      - class BLOCK, 252.72 by 252.72 um as the DEF's die, 1,642 signal pins and VDD and VSS as in the DEF,
        the notch obstructed on M1 to M9 and Pad, no pin in it
    * - GDS
-     - one top cell ``helmsley_p2p``, which places all 492,788 components of the DEF in their 282 masters
-       and 1,322,342 vias, on 46 layers, all of them in the kit's table
+     - one top cell ``helmsley_p2p``, which places all 489,419 components of the DEF in their 268 masters
+       and 1,337,621 vias, on 46 layers, all of them in the kit's table
    * - netlist
-     - 113,055 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
-       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 1,499 buffers and
+     - 113,988 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
+       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 2,216 buffers and
        inverters
+   * - SDC
+     - each file reads without a warning; in shift, 36,267 of 36,267 register clock pins see a rising
+       edge
    * - SPEF
-     - every net with a load at each corner; 101 drivers have no load and no parasitics: 100 read outputs
-       of the IOTLB SRAMs that the logic leaves unread, which have no wire in the DEF either, and one
-       unused full-adder output
+     - every net with a load at each corner; 143 drivers have no load and no parasitics
    * - Liberty
      - at each corner all 1,642 ports, 790 setup, 785 hold and 789 clock-to-output arcs against
-       ``core_clk`` and ``pcie_clk``, as the block's timing has them, and 2 more hold arcs (``scan_in[0]``
-       and ``scan_in[1]`` against ``pcie_clk``, under a clock exception of the block); largest setup
-       difference 0.26, 0.15 and 0.10 ps and largest clock-to-output difference 0.82, 0.41 and 0.39 ps at
-       SS, TT and FF
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
-
-   * - port and corner
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``xb_valid`` clock-to-output, model and block
-     - 568.31 and 568.43
-     - 409.49 and 409.39
-     - 320.73 and 320.44
-   * - ``rp_ready`` clock-to-output, model and block
-     - 432.89 and 433.68
-     - 306.53 and 306.61
-     - 235.91 and 236.12
-   * - ``xb_ready`` setup, model and block
-     - 42.51 and 42.60
-     - 30.16 and 30.25
-     - 24.65 and 24.63
-   * - ``rp_valid`` setup, model and block
-     - 47.32 and 47.33
-     - 11.06 and 11.05
-     - -3.31 and -3.31
+       ``core_clk`` and ``pcie_clk``, as the block's timing has them; largest setup difference 0.48, 0.46
+       and 0.10 ps and largest clock-to-output difference 0.65, 0.66 and 0.47 ps at SS, TT and FF
 
 Interfaces
 ~~~~~~~~~~
 
 The interfaces keep the slack below within their budgets (Timing budgets) in func, as the read-back of the
-r10 views gives it at SS, TT and FF. The block's worst setup is that of ``xb_ready``, which reaches the read
+r12 views gives it at SS, TT and FF. The block's worst setup is that of ``xb_ready``, which reaches the read
 enable of a payload register file.
 
 .. list-table::
@@ -515,35 +490,35 @@ enable of a payload register file.
      - setup in / out, FF (ps)
      - hold in / out, SS, TT, FF (ps)
    * - ``rp_``
-     - 220.4 / 331.3
-     - 319.9 / 397.8
-     - 368.8 / 435.4
-     - 46.9, 28.8, 16.6 / 150.3, 96.7, 65.7
+     - 222.6 / 343.3
+     - 320.5 / 407.4
+     - 369.1 / 443.8
+     - 35.5, 19.9, 12.7 / 140.3, 89.0, 59.2
    * - ``xb_``
-     - 6.3 (estimate) / 138.7
-     - 98.6 (estimate) / 220.5
-     - 148.4 (estimate) / 266.8
-     - 48.6, 29.9, 19.3 / 128.4, 83.6, 57.8
+     - 32.9 (estimate) / 139.4
+     - 110.8 (estimate) / 217.1
+     - 149.8 (estimate) / 263.0
+     - 33.7, 22.4, 15.7 / 125.9, 81.8, 58.0
    * - ``ptw_``
-     - 101.4 / 183.0
-     - 217.1 / 285.4
-     - 282.6 / 343.2
-     - 53.1, 26.5, 12.4 / 128.0, 80.2, 53.2
+     - 104.6 / 183.2
+     - 226.9 / 284.3
+     - 288.0 / 338.1
+     - 50.1, 27.3, 14.0 / 129.3, 81.7, 55.6
    * - ``axi_``
-     - 776.3 / 806.1
-     - 864.8 / 885.1
-     - 910.2 / 929.1
-     - 87.2, 52.3, 33.4 / 129.6, 83.0, 55.8
+     - 768.8 / 789.0
+     - 859.8 / 875.2
+     - 905.1 / 925.8
+     - 69.4, 45.0, 31.8 / 123.4, 76.1, 50.5
    * - ``cfg_phase``, ``cfg_irq``
-     - - / 811.1
-     - - / 889.1
-     - - / 931.4
-     - - / 179.4, 117.9, 80.8
+     - - / 759.9
+     - - / 855.4
+     - - / 910.3
+     - - / 235.7, 148.8, 100.2
    * - ``scan_`` (func)
-     - 277.5 / 442.2
-     - 415.2 / 563.7
-     - 493.7 / 634.7
-     - 66.2, 46.2, 31.0 / 176.4, 112.8, 75.6
+     - 322.6 / 448.9
+     - 434.4 / 567.7
+     - 494.6 / 637.0
+     - 72.8, 52.7, 38.3 / 146.9, 93.4, 63.4
 
 Worst paths
 ~~~~~~~~~~~
@@ -557,19 +532,22 @@ Worst paths
      - worst path
    * - setup, func
      - SS, TT, FF
-     - ``xb_ready`` to the read enable of a payload register file (``u_payload.g_bank[0].g_slice[4]`` at
-       SS and TT, ``g_slice[6]`` at FF), +6.3, +97.4 and +145.2 ps at sign-off (estimate)
+     - ``xb_ready`` to the read enable of a payload register file, +32.9, +109.6 and +149.4 ps at
+       sign-off (estimate)
    * - hold, func
      - SS, TT
-     - ``u_acl.s5_early_fault[0]`` to ``u_acl.s5_slot_valid`` (scan input), +20.5 and +12.9 ps at
-       sign-off
-   * - hold, func and shift
+     - ``u_miss.cam_page[27]`` to ``u_miss.fill_page[26]`` (scan input), +25.2 and +16.3 ps at sign-off
+   * - hold, func
      - FF
-     - ``u_sb.g_row[41].header_row[110]`` to ``u_sb.g_row[35].header_row[115]`` (scan input), +3.9 ps
-       at sign-off; the read-back's worst in func is +5.98 ps between two other scoreboard rows
+     - ``u_sb.g_row[30].walk_id_row[0]`` to ``u_sb.g_row[37].walk_id_row[0]`` (scan input), +9.8 ps at
+       sign-off
+   * - hold, shift
+     - SS, TT, FF
+     - ``rp_hdr[108]`` to ``u_ingress.in_hdr[108]``, +24.4, +13.5 and +7.6 ps at sign-off
    * - setup, shift
      - SS, TT, FF
-     - ``cfg_rst_n`` to its first synchronizer stage, +859.6, +876.8 and +886.9 ps at sign-off
+     - ``scan_en`` to a clock gate's test enable in the miss unit, +411.3, +543.3 and +593.9 ps at
+       sign-off
 
 Clock trees
 ~~~~~~~~~~~
@@ -588,33 +566,34 @@ targets are 60 ps of skew and 380 ps of insertion, 450 ps for cfg_clk.
      - TT, skew and insertion (ps)
      - FF, skew and insertion (ps)
    * - core_clk, func, 44 macro clock pins included
-     - 41.3 and 329.1
-     - 33.0 and 254.6
-     - 33.3 and 215.2
+     - 30.5 and 317.9
+     - 24.0 and 244.1
+     - 24.8 and 204.0
    * - cfg_clk, func
-     - 13.3 and 319.9
-     - 10.9 and 242.6
-     - 10.8 and 200.6
+     - 16.2 and 307.7
+     - 13.0 and 230.5
+     - 12.8 and 189.6
    * - pcie_clk, func
-     - 18.6 and 244.9
-     - 17.4 and 185.8
-     - 19.5 and 155.1
+     - 16.0 and 242.3
+     - 17.2 and 184.2
+     - 20.4 and 154.6
    * - scan_clk, shift, every register and macro clock pin
-     - 41.3 and 353.3
-     - 33.0 and 272.4
-     - 33.3 and 229.8
+     - 30.5 and 354.0
+     - 27.9 and 270.1
+     - 27.9 and 225.0
 
 Area, drop and power
 ~~~~~~~~~~~~~~~~~~~~
 
-Hold buffers are 2.37% of the cell area, 494.7 of 20,829.2 um2 in 5,731 buffers, and SLVT cells 7.3% of
-104,793 (cell check). The worst static IR drop is 1.34% (9.36 mV) on VSS and 1.27% (8.88 mV) on VDD, at
-the parking SRAM ``u_miss.u_park_high``, counted from the block's M9 pins. The power is 244.8 mW at TT in
-the sign-off workload, the clock draws 9.6 mW of it and leakage is 3.5 mW. The SRAM macros draw 212.0 mW,
-the sum of two parts. Their Liberty views give 134.0 mW, and the limits add 3 mW to each of the 26 macros,
-78.0 mW in all. Power and IR drop are therefore computed at more than 3 mW for each SRAM, 8.15 mW on
-average. All three are sign-off's figures and estimates, since the SRAM power rests on typical-only
-Liberty views and the limits' 3 mW.
+Hold buffers are 2.59% of the cell area, 543.4 of 20,948.2 um2 in 6,603 buffers, and SLVT cells 5.6% of
+105,726 (cell check). The worst static IR drop is 1.34% (9.36 mV), at the parking SRAM
+``u_miss.u_park_high``, counted from the block's M9 pins. The power is 245.7 mW at TT in the sign-off
+workload, the clock draws 10.9 mW of it and leakage is 3.5 mW. The SRAM macros draw 212.0 mW, the sum of
+two parts. Their Liberty views give 134.0 mW, and the limits add 3 mW to each of the 26 macros, 78.0 mW in
+all. Power and IR drop are therefore computed at more than 3 mW for each SRAM, 8.15 mW on average. All
+three are sign-off's figures and estimates, since the SRAM power rests on typical-only Liberty views and
+the limits' 3 mW. The split of the SRAM power by macro below is that of run r10, whose SRAM figures r12
+repeats (212.0 mW).
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ that stage before any hold repair. r05 and r06 give the sign-off command's worst
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
 out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded from the whole
-run r10 (``signoff run --record``), as the sign-off command wrote them.
+run r12 (``signoff run --record``), as the sign-off command wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,15 @@ run r10 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,410 (sign-off's cell area plus the macros)
+   * - r12 every register clock pin timed in shift, whole sign-off, passed
+     - 7e0dc88
+     - GDS, whole sign-off, hand-off views
+     - +32.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 31,529 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -140,3 +149,4 @@ Records
    r09_sram_hold_margin
    r10_whole_signoff
    r11_release
+   r12_shift_edges
