@@ -8,10 +8,10 @@ PM-3, and a bench run after RTL freeze found BR-1. The fixes are in the plan and
 specification, and BR-1's in the RTL.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off run r10 (commit 50ed9c0, 64 scoreboard entries), which passed and in which every bench run
-passes. The Murphi models and their variants pass as the protocol models document records. Size figures
-are from runs r01 to r04. Clock figures are from sign-off in r10 and from ``make clock-check`` on the
-same layout, which ``make signoff`` ran after it, and the four-state reset simulation is ``make
+sign-off run r12 (commit 7e0dc88, 64 scoreboard entries), which passed and in which every bench run
+passes; r10 (commit 50ed9c0) gave the same. The Murphi models and their variants pass as the protocol
+models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
+from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.
 
 .. list-table::
@@ -92,8 +92,8 @@ reset-check``.
      - Every macro clock pin is a tree sink from the start, with its own leaf buffer beside the macro,
        balanced with the registers.
      - sign-off clock slew, ``make clock-check``
-     - pass: sign-off clocks 16 of 16 and electrical (r10); the 44 macro clock pins lie in the core tree's
-       spread, 41.3 ps of skew at SS in func, the earliest sink being a macro clock pin
+     - pass: sign-off clocks 16 of 16 and electrical (r12); the 44 macro clock pins lie in the core tree's
+       spread, 30.5 ps of skew at SS in func
    * - DR-09
      - A divider register balanced with 33,000 core sinks puts cfg_clk at 700 to 780 ps of insertion
        against 450 ps.
@@ -101,7 +101,7 @@ reset-check``.
      - cfg_clk is the output of a clock gate on the core tree, enabled in every second cycle, so the cfg
        registers are a balanced branch of the core tree.
      - ``make clock-check``, sign-off timing of the core to cfg paths
-     - pass: cfg_clk insertion 319.9 ps at SS against 450 ps; sign-off slack passes (r10)
+     - pass: cfg_clk insertion 307.7 ps at SS against 450 ps; sign-off slack passes (r12)
    * - DR-10
      - From a root at the middle of the left edge the farthest sinks are 384 um away, which costs 380 to
        510 ps of insertion.
@@ -109,8 +109,8 @@ reset-check``.
      - ``core_clk`` and ``scan_clk`` enter on the left edge at about a quarter of the height, at most about
        320 um from any sink, with an M7 trunk and a 360 ps budget.
      - ``make clock-check``, pin sides of the floorplan check
-     - pass: core_clk insertion 329.1 ps at SS in func against 380 ps (r10), after the clock roots took SLVT
-       cells; scan_clk in shift read 385.6 ps at SS before them
+     - pass: core_clk insertion 317.9 ps at SS in func against 380 ps (r12), after the clock roots took SLVT
+       cells (r10); scan_clk in shift read 385.6 ps at SS before them
    * - DR-11
      - A hold mux and a reset gate on each of about 41,500 registers make about 116,000 synthesized cells,
        above the 110,000 that fit one level.
@@ -126,8 +126,9 @@ reset-check``.
      - The cfg registers are a branch of the core tree, and the pcie tree's latency in shift is matched to
        the core tree's.
      - ``make clock-check`` in shift, sign-off hold in shift
-     - pass: scan_clk skew 41.3 ps and insertion 353.3 ps at SS in shift, over every register and macro
-       clock pin; sign-off hold in shift passes at SS, TT and FF (r10). The r05 figures of 140.2 ps and
+     - pass: scan_clk skew 30.5 ps and insertion 354.0 ps at SS in shift, over every register and macro
+       clock pin; sign-off hold in shift passes at SS, TT and FF (r12), with a rising edge at all 36,267
+       register clock pins in the flow, the hand-off read-back and sign-off. The r05 figures of 140.2 ps and
        510.0 ps were a fault of the check, which took test_mode's data arrival through the root muxes for
        the clock
    * - DR-13
@@ -136,7 +137,7 @@ reset-check``.
      - No change, because port budgets count from the mean clock arrival at the registers, so the
        insertion delay cancels.
      - sign-off port budgets on ``xb_``
-     - pass: sign-off clocks, sdc and constrained (r10)
+     - pass: sign-off clocks, sdc and constrained (r12)
    * - R2-1
      - A two-beat write's second beat is late, and the egress follows the first slot's link left from an
        earlier use into a parked write's slot, sends that data and frees the slot.
