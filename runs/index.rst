@@ -131,6 +131,15 @@ run r12 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,529 (sign-off's cell area plus the macros)
+   * - r13 release 1.1, passed with ``--release``
+     - d72c08a
+     - GDS, whole sign-off
+     - +32.9 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 31,529 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -150,3 +159,4 @@ Records
    r10_whole_signoff
    r11_release
    r12_shift_edges
+   r13_release
