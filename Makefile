@@ -1,3 +1,4 @@
+include scripts/grade.mk
 include flow/flow.mk
 include tools/equiv.mk
 include model/model.mk
@@ -7,7 +8,6 @@ include scripts/latency.mk
 include tools/bench.mk
 include scripts/unit.mk
 
-SIGNOFF_CONFIG := signoff/helmsley_p2p.toml
 SIGNOFF_CORES ?= 4
 # --release for a release run: every check, with nothing open. A release compares its figures with
 # runs/signoff.csv, which a run of its own has recorded, so it records nothing itself.
@@ -33,11 +33,11 @@ signoff-lock:
 
 # the bench on the RTL, its coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$(GRADE)_function
 
 # constraints and taps on the placed design
 early: $(FLOW_BUILD)/9_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/$(GRADE)_early
 
 # small pictures of the placed and the routed design for the documents
 doc/placement.png: $(FLOW_BUILD)/placement.png
@@ -56,5 +56,5 @@ check-route: $(FLOW_BUILD)/13_final.odb
 # a whole sign-off of the level, recorded in runs/signoff.csv, then the project's own measurements on the
 # routed layout, which run whatever sign-off found; the target fails if either does
 signoff: gds
-	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/helmsley_p2p || rc=1; \
+	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || rc=1; \
 	$(MAKE) own-checks check-route check-floorplan CELL_HOLD_REPAIRED=1 || rc=1; exit $$rc

@@ -1,14 +1,23 @@
 # times in ps and capacitances in fF, as in the kit's Liberty
 
+# speed grade
+# CORE_PERIOD_PS is the grade's core_clk period, rounded down: the sign-off configuration gives it as a mode
+# variable, the flow from its settings. Each setup uncertainty is 3% of its clock's period rounded up to 0.1 ps.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set to the grade's core_clk period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+proc setup_uncertainty {period} { expr {ceil(round($period * 0.3 * 1e6) / 1e6) / 10.0} }
+
 # core_clk
-create_clock -name core_clk -period 909.09 [get_ports core_clk]
-set_clock_uncertainty -setup 27.27 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # cfg_clk, core_clk divided by two at the cfg clock gate
 # The gate opens in every second core cycle, so its output is high for the first half of that cycle only.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins *u_cfg_gate*/GCLK]
-set_clock_uncertainty -setup 54.54 [get_clocks cfg_clk]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $core_period}]] [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # pcie_clk
@@ -81,14 +90,14 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 # reset inputs
 # The resets are asynchronous and enter through synchronizers, so their paths get one core_clk period and no hold check.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n pcie_rst_n}]
-set_max_delay 909.09 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # pcie and core crossings
 # The ingress FIFO pointers cross in Gray code through synchronizers, and its data is read only after the pointer has
 # crossed, so each crossing gets one core_clk period of delay and no hold check.
-set_max_delay 909.09 -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
-set_max_delay 909.09 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 

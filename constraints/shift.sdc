@@ -1,5 +1,13 @@
 # times in ps and capacitances in fF, as in the kit's Liberty
 
+# speed grade
+# CORE_PERIOD_PS is the grade's core_clk period, rounded down: the sign-off configuration gives it as a mode
+# variable, the flow from its settings. It bounds the test enables and the resets.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set to the grade's core_clk period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # scan_clk
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
@@ -83,12 +91,12 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 # scan_en and test_mode stay at 1 through the whole of shift and change only between modes, with scan_clk
 # stopped, so the clock gates' test enables keep the resets' bound of one core_clk period and no hold check.
 set test_inputs [get_ports {scan_en test_mode}]
-set_max_delay 909.09 -ignore_clock_latency -from $test_inputs -to $gate_enables
+set_max_delay $core_period -ignore_clock_latency -from $test_inputs -to $gate_enables
 set_false_path -hold -from $test_inputs
 
 # reset inputs
 # The resets stay asynchronous in shift, where test_mode holds the synchronized resets inactive, so they keep the
 # bound of one core_clk period and no hold check.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n pcie_rst_n}]
-set_max_delay 909.09 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

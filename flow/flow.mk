@@ -7,7 +7,7 @@ FLOW_SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/case_trees.tcl $(PNR_FILES) $(FLOW_SDC)
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE='$(OUTLINE)'
+FLOW_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE='$(OUTLINE)'
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
 
 .PHONY: synth floorplan place check-floorplan FORCE
@@ -18,10 +18,10 @@ place: $(FLOW_BUILD)/9_detail_place.odb $(FLOW_BUILD)/placement.png
 
 # content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage is redone when the
-# content of its inputs changes and never for a newer date alone.
+# content of its inputs changes and never for a newer date alone. The grade's core period counts as an input.
 define stamp
 	@mkdir -p $(@D)
-	@( sha256sum $(1); echo '$(2)' ) | sha256sum > $@.new
+	@( sha256sum $(1); echo '$(2) period $(CORE_PERIOD_PS)' ) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 

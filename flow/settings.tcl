@@ -19,6 +19,13 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFL* DFFL*}
 set threads 4
 
+# speed grade
+# the core_clk period in ps that the constraints take, rounded down, as the build's grade sets it
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set to the grade's core_clk period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # floorplan
 # The L is sized for this utilization with every register counted as its scan twin, macros included.
 set utilization 62

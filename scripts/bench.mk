@@ -1,6 +1,6 @@
 BENCH_BUILD = build/bench
 BENCH_SEEDS ?= 1 2 3
-BENCH_PERIOD ?= +period_ns=0.9091
+BENCH_PERIOD ?= +period_ns=$(CORE_PERIOD_NS)
 BENCH_CASE ?= tests/cases/bench_merge_ungated.sed
 BENCH_CASE_FILE ?= rtl/p2p_miss.sv
 
