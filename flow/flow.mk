@@ -295,3 +295,25 @@ check-handoff: $(HANDOFF_FILES) $(FINAL_SLACK_FILES)
 	$(call handoff_bad_case,sdc_case_ports,$(HANDOFF)/helmsley_p2p_shift_fast.sdc,CHECK_CORNERS=fast CHECK_MODES=shift CHECK_PARTS=timing,^FAIL clock edges shift fast:)
 	$(call handoff_bad_case,lef_cut_pin,$(HANDOFF)/helmsley_p2p.lef,CHECK_PARTS=lef,^FAIL lef signal pins: 1641 in the LEF)
 	bash scripts/check_handoff.sh $(HANDOFF) $(FLOW_BUILD) $(HANDOFF_CHECK)/views
+
+# timing trial
+# Every failing setup end and the worst 2,000 at SS on the global routes, sorted into the classes of the
+# 1.2 GHz plan, with a picture of the placement that marks the failing ends of each class.
+TRIAL_MODES := func shift
+TRIAL := $(FLOW_BUILD)/trial
+
+.PHONY: trial
+
+trial: $(foreach mode,$(TRIAL_MODES),$(TRIAL)/$(mode)_classes.txt $(TRIAL)/$(mode).png)
+
+$(TRIAL)/%_ends.tsv: $(FLOW_BUILD)/11_global_route.odb flow/trial_report.tcl
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	$(call run_layout,flow/trial_report.tcl,FLOW_CORNERS=slow FLOW_SDC=constraints/$*.sdc FLOW_INPUT_DB=11_global_route TRIAL_ENDPOINTS=$@,trial_$*)
+
+$(TRIAL)/%_classes.txt: $(TRIAL)/%_ends.tsv scripts/trial_classes.py
+	python3 scripts/trial_classes.py $< $(TRIAL)/$*_marks.txt > $@
+	@head -9 $@
+
+$(TRIAL)/%.png: $(TRIAL)/%_classes.txt flow/trial_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/11_global_route.def PICTURE_MARKS=$(TRIAL)/$*_marks.txt \
+		PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(OPENROAD) -exit -no_init flow/trial_picture.tcl > $(FLOW_BUILD)/logs/trial_picture_$*.log 2>&1
