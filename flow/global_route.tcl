@@ -28,7 +28,9 @@ if {$mode eq "func"} {
     source [file join [file dirname [info script]] case_trees.tcl]
     keep_case_trees 0
     keep_port_buffers
-    repair_timing -setup -setup_margin $setup_margin
+    # No cell is made smaller or slower here, because shift sees the func paths at scan_clk and gave their
+    # cells back for area: 5,501 down and 15,388 threshold swaps after the tree in the 1.2 GHz trial.
+    repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_vt_swap
     keep_case_trees 1
 }
 repair_missed_hold $hold_margin
