@@ -3,6 +3,8 @@ BENCH_SEEDS ?= 1 2 3
 BENCH_PERIOD ?= +period_ns=$(CORE_PERIOD_NS)
 BENCH_CASE ?= tests/cases/bench_merge_ungated.sed
 BENCH_CASE_FILE ?= rtl/p2p_miss.sv
+# the extra bench runs of the sign-off configuration join the sign-off list
+export BENCH_CONFIG = $(SIGNOFF_CONFIG)
 
 RTL_FILES ?= rtl/p2p_pkg.sv $(filter-out rtl/p2p_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -36,7 +38,7 @@ $(BENCH_BUILD)/random_case/obj/Vp2p_tb: $(BENCH_CASE_FILES) design.json
 	$(call bench_verilate,$(@D),$(BENCH_CASE_FILES))
 
 # random start
-# Every run of the sign-off list once a seed, from random registers and memories.
+# Every run of the sign-off list and of the extra bench once a seed, from random registers and memories.
 bench-random: $(BENCH_BUILD)/random/obj/Vp2p_tb
 	bash scripts/bench_runs.sh $(BENCH_BUILD)/random "$(BENCH_SEEDS)" $< +verilator+rand+reset+2 +verilator+seed+@SEED@ \
 		$(BENCH_PERIOD)

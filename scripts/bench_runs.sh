@@ -1,15 +1,17 @@
 #!/bin/bash
-# Run every bench run of the sign-off list once a seed: bench_runs.sh FOLDER "SEEDS" COMMAND...
-# @SEED@ in the command takes the seed. Each log is judged by bench_verdict.sh, and the script fails if any run
-# fails or the list is empty.
+# Run every bench run of the sign-off list and of the extra bench once a seed: bench_runs.sh FOLDER "SEEDS"
+# COMMAND... BENCH_CONFIG names the sign-off configuration that holds the extra bench. @SEED@ in the command
+# takes the seed. Each log is judged by bench_verdict.sh, and the script fails if any run fails or the list is
+# empty.
 out=$1
 seeds=$2
 shift 2
 limit=${BENCH_TIMEOUT:-600}
 here=$(dirname "$0")
+config=${BENCH_CONFIG:?BENCH_CONFIG must name the sign-off configuration}
 
 mkdir -p "$out"
-python3 "$here/bench_list.py" design.json > "$out/runs.txt" || exit 1
+python3 "$here/bench_list.py" design.json "$config" > "$out/runs.txt" || exit 1
 rm -f "$out/summary.txt"
 
 while read -r name args; do
