@@ -47,18 +47,25 @@ scan-shift: $(FLOW_BUILD)/9_detail_place.odb
 		|| { echo "FAIL scan_shift: see $(CHECK_BUILD)/scan/sim.log"; exit 1; }
 
 # reset from unknown
-# The RTL starts from X and takes the power-up reset sequence. The bad input skips the cfg reset.
+# The RTL starts from X and takes the power-up reset sequence at the grade's core period. The bad inputs skip the
+# cfg reset, and run at the other grade's period, which the period check must refuse.
 reset_files = $(RTL_FILES) $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v) tests/reset_check/reset_check_tb.sv
+RESET_RUN = timeout $(CHECK_TIMEOUT) $(SIM_RUN) --top reset_check_tb -f $(CHECK_BUILD)/reset/files.f
+OTHER_PERIOD_PS = $(shell python3 scripts/grade_period.py signoff/$(firstword $(filter-out $(GRADE),$(GRADES))).toml)
 
 reset-check:
 	@mkdir -p $(CHECK_BUILD)/reset
 	@printf '%s\n' $(reset_files) > $(CHECK_BUILD)/reset/files.f
-	-timeout $(CHECK_TIMEOUT) $(SIM_RUN) --top reset_check_tb -f $(CHECK_BUILD)/reset/files.f \
-		> $(CHECK_BUILD)/reset/sim.log 2>&1; echo "exit $$?" >> $(CHECK_BUILD)/reset/sim.log
-	-timeout $(CHECK_TIMEOUT) $(SIM_RUN) --top reset_check_tb -f $(CHECK_BUILD)/reset/files.f \
-		-f tests/cases/reset_skip_cfg.f > $(CHECK_BUILD)/reset/skip_cfg.log 2>&1
+	-$(RESET_RUN) +core_period_ps=$(CORE_PERIOD_PS) > $(CHECK_BUILD)/reset/sim.log 2>&1; \
+		echo "exit $$?" >> $(CHECK_BUILD)/reset/sim.log
+	-$(RESET_RUN) +core_period_ps=$(CORE_PERIOD_PS) -f tests/cases/reset_skip_cfg.f > $(CHECK_BUILD)/reset/skip_cfg.log 2>&1
+	-$(RESET_RUN) +core_period_ps=$(OTHER_PERIOD_PS) > $(CHECK_BUILD)/reset/other_grade.log 2>&1
+	-bash scripts/core_period.sh reset_check $(CHECK_BUILD)/reset/other_grade.log $(CORE_PERIOD_PS) \
+		> $(CHECK_BUILD)/reset/other_grade_period.log
 	@grep '^PASS\|^FAIL\|^RESET CHECK' $(CHECK_BUILD)/reset/sim.log || true
 	$(call expect_failure,$(CHECK_BUILD)/reset/skip_cfg.log,^FAIL reset_known axi_bvalid:)
+	$(call expect_failure,$(CHECK_BUILD)/reset/other_grade_period.log,^FAIL reset_check core period: [0-9.]* ps)
+	@bash scripts/core_period.sh reset_check $(CHECK_BUILD)/reset/sim.log $(CORE_PERIOD_PS)
 	@grep -q '^RESET CHECK PASS' $(CHECK_BUILD)/reset/sim.log && grep -q '^exit 0$$' $(CHECK_BUILD)/reset/sim.log \
 		|| { echo "FAIL reset_check: see $(CHECK_BUILD)/reset/sim.log"; exit 1; }
 

@@ -1,7 +1,6 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 module reset_check_tb;
 
-  localparam real CORE_PERIOD_NS = 0.90909;
   localparam real PCIE_PERIOD_NS = 1.0;
   localparam int CORE_RESET_CYCLES = 24;
   localparam int PCIE_RESET_CYCLES = 24;
@@ -64,7 +63,22 @@ module reset_check_tb;
 
   helmsley_p2p dut (.*);
 
-  always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
+  // clocks
+  // The core period comes from +core_period_ps, in ps. The precision is 1 fs so that the half period is kept
+  // whole, and the period printed is the one measured between two rising edges, which the make rule checks.
+  initial begin
+    real core_period_ps;
+    if (!$value$plusargs("core_period_ps=%f", core_period_ps) || core_period_ps <= 0)
+      $fatal(1, "no core period: +core_period_ps=PS is missing or not a period");
+    forever #(core_period_ps / 2000) core_clk = ~core_clk;
+  end
+
+  initial begin
+    realtime rise;
+    @(posedge core_clk) rise = $realtime;
+    @(posedge core_clk) $display("core period: %0.2f ps", ($realtime - rise) * 1000);
+  end
+
   always #(PCIE_PERIOD_NS / 2) pcie_clk = ~pcie_clk;
 
   // power-up sequence
