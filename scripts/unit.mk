@@ -1,6 +1,6 @@
 UNIT_BUILD = build/unit
 UNIT_TOPS = tb_front clkrst_tb counters_tb csr_tb ingress_tb top_smoke_tb
-UNIT_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard tb/cells/*.v))
+UNIT_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tests/unit/core_clock.sv
 UNIT_CASE ?= tests/cases/unit_counter_high_flag.sed
 UNIT_CASE_FILE ?= rtl/p2p_counters.sv
 UNIT_CASE_TOP ?= counters_tb
@@ -16,8 +16,10 @@ $(UNIT_BUILD)/case/$(notdir $(UNIT_CASE_FILE)): $(UNIT_CASE_FILE) $(UNIT_CASE)
 	@if cmp -s $< $@; then echo "FAIL unit case: $(UNIT_CASE) changes nothing in $<"; exit 1; fi
 
 # unit benches
-# Every unit bench on the RTL, then the counters bench on the case copy, which must fail with the line named above.
+# Every unit bench on the RTL at the grade's core period, then the counters bench on the case copy, which must fail
+# with the line named above.
 unit: $(UNIT_BUILD)/case/$(notdir $(UNIT_CASE_FILE))
+	@echo "unit benches at core period $(CORE_PERIOD_PS) ps"
 	bash scripts/unit_runs.sh $(UNIT_BUILD)/rtl "$(UNIT_TOPS)" $(UNIT_FILES)
 	@if bash scripts/unit_runs.sh $(UNIT_BUILD)/case $(UNIT_CASE_TOP) \
 		$(patsubst $(UNIT_CASE_FILE),$<,$(UNIT_FILES)) > $(UNIT_BUILD)/case.log 2>&1; then \

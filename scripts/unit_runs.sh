@@ -1,11 +1,17 @@
 #!/bin/bash
 # Build and run unit benches: unit_runs.sh FOLDER "TOPS" FILES...
-# Each top is built from FILES and its own file under tests/unit, then run once a seed. A run passes with exit 0,
-# its pass line and no failure line, and the script fails if a build or run fails or nothing ran.
+# Each top is built from FILES and its own file under tests/unit, then run once a seed with the grade's core
+# period, +core_period_ps=$CORE_PERIOD_PS. A run passes with exit 0, its pass line, no failure line and the
+# grade's core period in its log, and the script fails if a build or run fails or nothing ran.
 out=$1
 tops=$2
 shift 2
 limit=${UNIT_TIMEOUT:-300}
+here=$(dirname "$0")
+
+if ! [[ "$CORE_PERIOD_PS" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "FAIL unit: CORE_PERIOD_PS is not set to the grade's core period in ps"; exit 1
+fi
 
 declare -A pass_line=(
   [tb_front]='^PASS$'
@@ -19,13 +25,16 @@ declare -A pass_line=(
 # the front bench draws its traffic from the seed, the others ignore it
 declare -A seeds=([tb_front]="1 2 3 4 5 6 7 8")
 
+# The front bench's clock only counts cycles, so it models no core period.
+declare -A period_free=([tb_front]=1)
+
 failure='^(FAIL|ERROR)|%(Error|Fatal)|BENCH FAIL'
 
 mkdir -p "$out"
 : > "$out/summary.txt"
 
 verdict() {
-  local log=$1 name=$2 pattern=$3
+  local log=$1 name=$2 pattern=$3 top=$4
   if [ ! -s "$log" ]; then
     echo "FAIL $name: no log"
   elif ! tail -n 1 "$log" | grep -q '^exit 0$'; then
@@ -34,8 +43,10 @@ verdict() {
     echo "FAIL $name: $(grep -m1 -E "$failure" "$log")"
   elif ! grep -qE "$pattern" "$log"; then
     echo "FAIL $name: no pass line"
+  elif [ -n "${period_free[$top]}" ]; then
+    echo "PASS $name: no core period, the clock counts cycles"
   else
-    echo "PASS $name"
+    bash "$here/core_period.sh" "$name" "$log" "$CORE_PERIOD_PS"
   fi
 }
 
@@ -59,9 +70,9 @@ for top in $tops; do
     name=$top
     [ "$(echo $list | wc -w)" -gt 1 ] && name=${top}_s$seed
     log=$out/$top/$name.log
-    timeout "$limit" "$out/$top/obj/V$top" +seed=$seed < /dev/null > "$log" 2>&1
+    timeout "$limit" "$out/$top/obj/V$top" +seed=$seed +core_period_ps=$CORE_PERIOD_PS < /dev/null > "$log" 2>&1
     echo "exit $?" >> "$log"
-    verdict "$log" "$name" "${pass_line[$top]}" | tee -a "$out/summary.txt"
+    verdict "$log" "$name" "${pass_line[$top]}" "$top" | tee -a "$out/summary.txt"
   done
 done
 

@@ -2,7 +2,7 @@
 
 module clkrst_tb;
 
-  logic core_clk = 1'b0;
+  logic core_clk;
   logic pcie_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic test_mode = 1'b0;
@@ -10,7 +10,7 @@ module clkrst_tb;
   logic cfg_rst_n = 1'b0;
   logic pcie_rst_n = 1'b0;
 
-  always #455 core_clk = ~core_clk;
+  core_clock u_core_clock (.clk(core_clk));
   always #500 pcie_clk = ~pcie_clk;
   always #2500 scan_clk = ~scan_clk;
 

@@ -2,10 +2,10 @@
 
 module counters_tb;
 
-  logic clk = 1'b0;
+  logic clk;
   logic rst = 1'b1;
 
-  always #455 clk = ~clk;
+  core_clock u_core_clock (.clk(clk));
 
   logic [7:0]   events = '0;
   logic         fault_in_valid = 1'b0;

@@ -2,11 +2,12 @@
 
 module csr_tb;
 
-  logic clk = 1'b0;
+  logic clk;
   logic rst_hs = 1'b1;
   logic rst = 1'b1;
 
-  always #909 clk = ~clk;
+  // the register block runs on cfg_clk, core_clk divided by two
+  core_clock #(.DIVIDE(2)) u_cfg_clock (.clk(clk));
 
   logic         core_ready = 1'b0;
   logic         axi_awvalid = 1'b0;

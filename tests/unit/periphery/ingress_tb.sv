@@ -3,14 +3,13 @@
 module ingress_tb;
 
   logic pcie_clk = 1'b0;
-  logic core_clk = 1'b0;
+  logic core_clk;
   logic pcie_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   int pcie_half = 500;
-  int core_half = 455;
 
   always #(pcie_half) pcie_clk = ~pcie_clk;
-  always #(core_half) core_clk = ~core_clk;
+  core_clock u_core_clock (.clk(core_clk));
 
   logic pcie_rst_hs;
   logic pcie_rst;

@@ -7,10 +7,11 @@ RTL := $(addprefix $(ROOT)/rtl/, \
   p2p_hdr.sv p2p_iotlb.sv p2p_acl.sv p2p_s1.sv p2p_miss.sv p2p_inv.sv p2p_sb.sv p2p_payload.sv \
   p2p_egress.sv helmsley_p2p.sv)
 
-MODELS := $(wildcard $(ROOT)/rtl/macros/*.v) $(wildcard $(ROOT)/tb/cells/*.v)
+MODELS := $(wildcard $(ROOT)/rtl/macros/*.v) $(wildcard $(ROOT)/tb/cells/*.v) $(ROOT)/tests/unit/core_clock.sv
 
+# the grade's core period in ps, as CORE_PERIOD_PS=833.3 on the command line or from the top make
 run: $(BUILD)/top_smoke
-	$(BUILD)/top_smoke
+	$(BUILD)/top_smoke +core_period_ps=$(CORE_PERIOD_PS)
 
 $(BUILD)/top_smoke: $(RTL) $(MODELS) top_smoke_tb.sv
 	mkdir -p $(BUILD)

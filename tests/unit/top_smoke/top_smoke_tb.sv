@@ -11,14 +11,14 @@ module top_smoke_tb;
   localparam logic [2:0] HOME_PORT = 3'd5;
   localparam logic [15:0] COMPLETER = 16'hBEEF;
 
-  logic core_clk = 1'b0;
+  logic core_clk;
   logic pcie_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
   logic pcie_rst_n = 1'b0;
 
-  always #455 core_clk = ~core_clk;
+  core_clock u_core_clock (.clk(core_clk));
   always #500 pcie_clk = ~pcie_clk;
   always #2500 scan_clk = ~scan_clk;
 
