@@ -507,6 +507,7 @@ module top_smoke_tb;
   // stimulus
   logic [31:0] value;
   bit          backpressure;
+  longint      stream_limit;
 
   always @(posedge core_clk) begin
     if (backpressure) begin
@@ -585,13 +586,16 @@ module top_smoke_tb;
     end
 
     // back to back single-beat hits, about one a pcie cycle
+    // They arrive at the pcie rate, so the limit is 105 pcie cycles, counted in core cycles of the grade's period.
+    stream_limit = longint'($floor(105 * 1000.0 / u_core_clock.core_period_ps));
     beats_seen = 0;
     for (int t = 0; t < 100; t++) begin
       send(t[0], 1'b0, 10'd1, RID, 8'(100 + t), 64'h0000_0000_1234_5000 + 64'(t * 16), 1'b0);
     end
     wait_drained(400);
-    $display("100 single-beat hits left in %0d core cycles", last_beat_cycle - first_beat_cycle + 1);
-    if (last_beat_cycle - first_beat_cycle + 1 > 115) begin
+    $display("100 single-beat hits left in %0d core cycles (limit %0d)", last_beat_cycle - first_beat_cycle + 1,
+             stream_limit);
+    if (last_beat_cycle - first_beat_cycle + 1 > stream_limit) begin
       fail("hits do not stream at the line rate");
     end
 
