@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set label "$mode $corner"
+# the grade's core period, kept apart since the constraints set core_period again
+set grade_period $core_period
 
 # limits in ps
 set insertion_limit {core_clk 380 cfg_clk 450 pcie_clk 380 scan_clk 380}
@@ -40,6 +42,19 @@ set failed 0
 proc verdict {pass item text} {
     puts "[expr {$pass ? {PASS} : {FAIL}}] clock $::label $item: $text"
     if {!$pass} { incr ::failed }
+}
+
+# core period
+# Shift mode's constraints have no core_clk.
+if {[llength [get_clocks -quiet core_clk]]} {
+    set period [get_property [get_clocks core_clk] period]
+    set pass [expr {abs($period - $grade_period) <= 0.005}]
+    verdict $pass "core period" [format "%.2f ps, %s %s ps" $period \
+        [expr {$pass ? "the grade's" : "not the grade's"}] $grade_period]
+} elseif {$mode eq "shift"} {
+    puts "note: clock $label core period: none, shift runs on scan_clk"
+} else {
+    verdict 0 "core period" "no core_clk in constraints/$mode.sdc"
 }
 
 # built tree
