@@ -38,7 +38,7 @@ define scan_run
 endef
 
 scan-shift: $(FLOW_BUILD)/9_detail_place.odb
-	@echo "scan chains of $(SCAN_DEF)"
+	@echo "scan chains of $(SCAN_DEF), shifted on scan_clk, no core period"
 	$(call scan_run,$(CHECK_BUILD)/scan,)
 	$(call scan_run,$(CHECK_BUILD)/scan_cut,tests/cases/scan_cut_chain.tcl)
 	@grep '^PASS\|^FAIL\|^SCAN SHIFT' $(CHECK_BUILD)/scan/sim.log || true
@@ -101,7 +101,7 @@ cell-check: $(FLOW_BUILD)/9_detail_place.odb
 		echo "exit $$?" >> $(CHECK_BUILD)/cells/cells.log
 	-CELL_DEF=$(CELL_DEF) CELL_CASE=tests/cases/cells_bad_mix.tcl \
 		$(OPENROAD) -exit -no_init scripts/cell_check.tcl > $(CHECK_BUILD)/cells/case.log 2>&1
-	@echo "cell mix of $(CELL_DEF)"
+	@echo "cell mix of $(CELL_DEF), no constraints read, no core period"
 	@grep '^PASS\|^FAIL' $(CHECK_BUILD)/cells/cells.log || true
 	$(call expect_failure,$(CHECK_BUILD)/cells/case.log,^FAIL cells slvt_share:)
 	$(call expect_failure,$(CHECK_BUILD)/cells/case.log,^FAIL cells hold_buffer_area: [0-9])
