@@ -43,5 +43,5 @@ if [ "$bench" -ne 0 ]; then
 elif grep -q '%Error' "$log"; then
   echo "FAIL $name: $(grep -m1 '%Error' "$log")"; rc=1
 fi
-[ "$rc" -eq 0 ] && echo "PASS $name: at most $limit core cycles"
+[ "$rc" -eq 0 ] && echo "PASS $name: at most $limit core cycles, ${verdict#PASS $name: }"
 exit $rc
