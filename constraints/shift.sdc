@@ -29,9 +29,9 @@ proc shift_case_pins {port} {
             foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
                 set master [get_property $cell ref_name]
-                if {[regexp {^(BUF|HB|INV)} $master kind]} {
+                if {[regexp {^(BUF|HB|INV|CKINV)} $master kind]} {
                     set output [get_pins -of_objects $cell -filter "direction == output"]
-                    lappend next [get_nets -of_objects $output] [expr {$kind eq "INV" ? 1 - $value : $value}]
+                    lappend next [get_nets -of_objects $output] [expr {$kind in {INV CKINV} ? 1 - $value : $value}]
                 } elseif {[string match ICG* $master]} {
                     dict lappend pins gate $pin
                 } else {

@@ -11,7 +11,7 @@ proc case_tree_nets {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        if {![regexp {^(BUF|INV|CKINV)} $master]} continue
         lappend ::case_tree_cells $inst
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
