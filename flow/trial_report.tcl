@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# worst path to every setup end, failing or among the worst 2,000
+# worst path to every setup end
 # One line an end: slack in ps, start and end pins, their clocks and the end cell's place in microns.
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint \
     -slack_max 1e30 -sort_by_slack]
@@ -19,7 +19,6 @@ puts $stream "slack_ps\tendpoint\tstartpoint\tstart_clock\tend_clock\tx_um\ty_um
 set count 0
 foreach end $ends {
     set slack [get_property $end slack]
-    if {$count >= 2000 && $slack >= 0} break
     incr count
     set end_pin [get_property $end endpoint]
     set start_pin [get_property $end startpoint]
@@ -46,3 +45,21 @@ foreach end $ends {
 }
 close $stream
 puts "trial $mode: $count ends written to $::env(TRIAL_ENDPOINTS)"
+
+# worst path of the classes that start at the macros or the walker unit
+# The worst path to an end may start elsewhere (the egress registers' zero flag, for one), so these classes
+# are timed from their own start points as well.
+set probes [dict create \
+    iotlb [list [get_cells {u_iotlb.g_way*.u_tag.u_macro u_iotlb.g_way*.u_data.u_macro}] [all_registers -data_pins]] \
+    walk [list [get_cells u_miss.*] [get_pins {u_sb.*/D}]] \
+    payload [list [get_cells u_payload.g_bank*.u_macro] [get_pins {u_egress.*/D}]]]
+set stream [open $::env(TRIAL_ENDPOINTS).classes w]
+dict for {class ends} $probes {
+    lassign $ends from to
+    set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { error "trial: no path for class $class" }
+    set path [lindex $paths 0]
+    puts $stream [join [list $class [format %.2f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]] \t]
+}
+close $stream

@@ -2,9 +2,9 @@
 
 usage: python3 scripts/trial_classes.py ENDPOINTS.tsv [MARKS.txt]
 
-ENDPOINTS.tsv comes from flow/trial_report.tcl: the worst path to each failing end, and to the worst 2,000 ends
-in all. Prints each class with its failing ends, worst and total negative slack, the rest by start and end
-unit, and the histogram of the worst 2,000 ends. MARKS.txt gets the failing ends' cells with the index of their class,
+ENDPOINTS.tsv comes from flow/trial_report.tcl: the worst path to each setup end. Prints each class with its
+worst slack, failing ends and total negative slack, the failing rest by start and end unit, and the histogram
+of the worst 2,000 ends. MARKS.txt gets the failing ends' cells with the index of their class,
 for flow/trial_picture.tcl.
 """
 import csv
@@ -37,7 +37,7 @@ def sort_end(row):
         return "credit"
     if row["start_clock"] != row["end_clock"] or re.match(r"(core|cfg|pcie)_rst_n$|scan_en$|test_mode$", start):
         return "bounds"
-    if start.startswith("u_iotlb.") or end.startswith("u_iotlb."):
+    if re.match(r"u_iotlb\.g_way\[\d+\]\.u_(tag|data)\.u_macro/", start):
         return "iotlb"
     if end.startswith("u_sb.") and (start.startswith("ptw_rsp") or start.startswith("u_miss.")):
         return "walk"
@@ -58,20 +58,42 @@ def main():
     failing = [row for row in rows if row["slack"] < 0]
 
     groups = defaultdict(list)
+    worst_of = {}
     others = defaultdict(list)
-    for row in failing:
+    for row in rows:
         name = sort_end(row)
+        worst_of[name] = min(worst_of.get(name, row["slack"]), row["slack"])
+        if row["slack"] >= 0:
+            continue
         groups[name].append(row["slack"])
         if name == "other":
             others[f"{unit(row['startpoint'])} -> {unit(row['endpoint'])}"].append(row["slack"])
 
-    print(f"{'class':<52} {'ends':>6} {'worst ps':>9} {'tns ps':>10}")
+    probes = {}
+    try:
+        with open(sys.argv[1] + ".classes") as handle:
+            for line in handle:
+                name, slack, start, end = line.rstrip("\n").split("\t")
+                probes[name] = (float(slack), start, end)
+    except (OSError, ValueError) as error:
+        sys.exit(f"{sys.argv[1]}.classes: {error}")
+    for name in ("iotlb", "walk", "payload"):
+        if name not in probes:
+            sys.exit(f"{sys.argv[1]}.classes: no line for {name}")
+        worst_of[name] = min(worst_of.get(name, probes[name][0]), probes[name][0])
+
+    print(f"{'class':<52} {'worst ps':>9} {'failing':>8} {'tns ps':>10}")
     for name, title in CLASSES + [("other", "other ends")]:
         slacks = groups.get(name, [])
-        worst = f"{min(slacks):.1f}" if slacks else "-"
-        print(f"{title:<52} {len(slacks):>6} {worst:>9} {sum(slacks):>10.1f}")
-    print(f"{'all failing ends':<52} {len(failing):>6} "
-          f"{(min(r['slack'] for r in failing) if failing else 0):>9.1f} {sum(r['slack'] for r in failing):>10.1f}")
+        worst = f"{worst_of[name]:.1f}" if name in worst_of else "-"
+        print(f"{title:<52} {worst:>9} {len(slacks):>8} {sum(slacks):>10.1f}")
+    print(f"{'all ends':<52} {min(r['slack'] for r in rows):>9.1f} {len(failing):>8} "
+          f"{sum(r['slack'] for r in failing):>10.1f}")
+    print(f"{len(rows)} setup ends")
+    print("\nworst path from each class's own start points")
+    for name in ("iotlb", "walk", "payload"):
+        slack, start, end = probes[name]
+        print(f"  {name:<8} {slack:>9.1f}  {start} -> {end}")
     if others:
         print("\nother ends by start and end unit")
         for key, slacks in sorted(others.items(), key=lambda item: min(item[1])):
