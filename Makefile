@@ -16,7 +16,7 @@ SIGNOFF_RECORD ?= $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record)
 SIGNOFF_OUT := build/signoff
 PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 
-.PHONY: ci function early signoff-lock check-route signoff
+.PHONY: ci grade-ci grade-design bench function early signoff-lock check-route signoff
 
 # checks of every landing
 # The bench with coverage and mutants, the unit benches, the bench from an unknown and from random starts
@@ -24,12 +24,30 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 # netlist to the RTL (and its bad case), the floorplan and scan targets, router violations and slack, the final
 # report's clock edge, SRAM hold and annotation bad cases, and the early constraint check. Each step stops the
 # run on a failure.
-ci: function unit bench-unknown bench-random bench-random-case latency latency-case gds equiv equiv-case \
+# The 1.2 GHz grade follows with its own lock, design and bench checks, its flow to GDS, router and slack gate
+# and equivalence; coverage and mutants stay with the default grade, whose RTL and bench are the same.
+ci: grade-design function unit bench-unknown bench-random bench-random-case latency latency-case gds equiv equiv-case \
 	check-floorplan check-route check-final-cases early
-	@echo "ci: function, unit, bench-unknown, bench-random, bench-random-case, latency, latency-case, gds, equiv, check-floorplan, check-route, check-final-cases and early passed"
+	$(MAKE) GRADE=helmsley_p2p_g12 grade-ci
+	@echo "ci: grade-design, function, unit, bench-unknown, bench-random, bench-random-case, latency, latency-case, gds, equiv, equiv-case, check-floorplan, check-route, check-final-cases, early and the 1.2 GHz grade's bench, gds, equiv and check-route passed"
+
+# the second grade's checks of every landing, run with GRADE set
+grade-ci: bench gds equiv check-route
+	@echo "grade-ci $(GRADE): bench, gds, equiv and check-route passed at $(CORE_PERIOD_PS) ps"
+
+# the 1.2 GHz grade's design description is design.json at its period, and must be rebuilt after a change there
+grade-design:
+	python3 scripts/grade_design.py 0.8333 design_g12.json --check
+	@if python3 scripts/grade_design.py 0.8333 design.json --check > /dev/null 2>&1; then \
+		echo "FAIL grade design case: design.json passed as the 1.2 GHz description"; exit 1; \
+	else echo "bad case shown: design.json is not the 1.2 GHz description"; fi
 
 signoff-lock:
 	signoff lock
+
+# the bench on the RTL alone
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/$(GRADE)_bench
 
 # the bench on the RTL, its coverage and mutants
 function:
