@@ -72,6 +72,16 @@ build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts.rpt
 
+# port register gates
+foreach name $port_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no port register gate $name" }
+    regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
+    replace_cell [get_cells $name] $port_gate_size$flavour
+    $inst setDoNotTouch 1
+    puts "port register gate $name: [[$inst getMaster] getName]"
+}
+
 # The trunk of scan_clk is no clock in func, so func repair would take its buffers out: they are kept.
 set trunk_cells {}
 trunk_loads $scan_clock_net 0

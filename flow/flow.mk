@@ -304,6 +304,8 @@ TRIAL := $(FLOW_BUILD)/trial
 
 .PHONY: trial
 
+.PRECIOUS: $(TRIAL)/%_ends.tsv
+
 trial: $(foreach mode,$(TRIAL_MODES),$(TRIAL)/$(mode)_classes.txt $(TRIAL)/$(mode).png)
 
 $(TRIAL)/%_ends.tsv: $(FLOW_BUILD)/11_global_route.odb flow/trial_report.tcl

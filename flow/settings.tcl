@@ -88,6 +88,11 @@ set clock_max_skew 40
 set clock_root_ports {core_clk pcie_clk}
 set clock_root_master AO22*
 set scan_clock_port scan_clk
+# The clock gate of the xb_ port registers takes xb_ready at its enable, 500 ps into the cycle, while its clock
+# runs about 165 ps ahead of the registers'. The tree builder gave it ICGx8DC, whose enable setup at SS is
+# 85.6 ps against about 46 ps for ICGx5, so it is held at ICGx5 of the threshold that the builder chose.
+set port_gates {u_egress.u_x_gate.u_icg}
+set port_gate_size ICGx5
 
 # corners
 # Hold is repaired at the fast corner as well, where the macros' 50 ps of hold binds. The first file of
