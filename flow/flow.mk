@@ -273,6 +273,40 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
 	$(eval $(call final_slack_rules,$(sdc),$(notdir $(basename $(sdc))),$(corner)))))
 
+# hold guard of the routed repair
+# The worst 3,000 hold ends of each mode at FF on the final extraction, timed by plain OpenROAD as sign-off
+# times them, against the same ends on the layout tool's own extraction, which the routed repair reads. The
+# largest difference, rounded up, must not exceed routed_hold_guard, and the script must refuse the case pair.
+HOLD_GUARD := $(FLOW_BUILD)/hold_guard
+HOLD_GUARD_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
+HOLD_GUARD_CASE := tests/cases/hold_guard_10ps
+
+.PHONY: hold-guard hold-guard-case
+
+hold-guard-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if python3 scripts/hold_guard.py --mode func $(HOLD_GUARD_CASE)/func_flow.tsv $(HOLD_GUARD_CASE)/func_signoff.tsv \
+		> $(FLOW_BUILD)/logs/hold_guard_case.log 2>&1; then \
+		echo "hold_guard.py passed $(HOLD_GUARD_CASE)"; exit 1; \
+	else grep "^FAIL hold guard: measured" $(FLOW_BUILD)/logs/hold_guard_case.log; fi
+
+define hold_guard_sides
+	$(FLOW_ENV) FLOW_CORNERS=fast HOLD_SIDE=signoff HOLD_SDC=$(1) HOLD_SLACK=$(HOLD_GUARD)/$(2)_signoff.tsv \
+		$(OPENROAD) -exit -no_init -threads 4 flow/hold_compare.tcl > $(FLOW_BUILD)/logs/hold_guard_$(2)_signoff.log 2>&1 \
+		|| { tail -20 $(FLOW_BUILD)/logs/hold_guard_$(2)_signoff.log; exit 1; }
+	$(call run_layout,flow/hold_compare.tcl,FLOW_CORNERS=fast FLOW_SDC=/dev/null HOLD_SIDE=flow HOLD_SDC=$(1) \
+		HOLD_ENDS=$(HOLD_GUARD)/$(2)_signoff.tsv HOLD_SLACK=$(HOLD_GUARD)/$(2)_flow.tsv,hold_guard_$(2)_flow)
+
+endef
+
+hold-guard: $(FLOW_BUILD)/13_final.odb $(FLOW_BUILD)/final/final.spef hold-guard-case
+	@mkdir -p $(HOLD_GUARD) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	rm -f $(HOLD_GUARD)/*.tsv
+	$(foreach sdc,$(HOLD_GUARD_SDCS),$(call hold_guard_sides,$(sdc),$(notdir $(basename $(sdc)))))
+	python3 scripts/hold_guard.py $(foreach sdc,$(HOLD_GUARD_SDCS),--mode $(notdir $(basename $(sdc))) \
+		$(HOLD_GUARD)/$(notdir $(basename $(sdc)))_flow.tsv $(HOLD_GUARD)/$(notdir $(basename $(sdc)))_signoff.tsv) \
+		> $(FLOW_BUILD)/reports/hold_guard.rpt; status=$$?; cat $(FLOW_BUILD)/reports/hold_guard.rpt; exit $$status
+
 # read-back
 # Every view is read back in sessions of its own and held to the layout and the flow's final slack. The bad
 # views come first: a SPEF with one loaded net left out, shift constraints that hold the clock gates' test
