@@ -275,7 +275,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
 
 # hold guard of the routed repair
 # The worst 3,000 hold ends of each mode at FF on the final extraction, timed by plain OpenROAD as sign-off
-# times them, against the same ends on the layout tool's own extraction, which the routed repair reads. The
+# times them, against the same ends as the routed repair sees them: the layout tool's own extraction, with
+# the constraints read before it. The
 # largest difference, rounded up, must not exceed routed_hold_guard, and the script must refuse the case pair.
 HOLD_GUARD := $(FLOW_BUILD)/hold_guard
 HOLD_GUARD_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
@@ -294,7 +295,7 @@ define hold_guard_sides
 	$(FLOW_ENV) FLOW_CORNERS=fast HOLD_SIDE=signoff HOLD_SDC=$(1) HOLD_SLACK=$(HOLD_GUARD)/$(2)_signoff.tsv \
 		$(OPENROAD) -exit -no_init -threads 4 flow/hold_compare.tcl > $(FLOW_BUILD)/logs/hold_guard_$(2)_signoff.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/hold_guard_$(2)_signoff.log; exit 1; }
-	$(call run_layout,flow/hold_compare.tcl,FLOW_CORNERS=fast FLOW_SDC=/dev/null HOLD_SIDE=flow HOLD_SDC=$(1) \
+	$(call run_layout,flow/hold_compare.tcl,FLOW_CORNERS=fast FLOW_SDC=$(1) HOLD_SIDE=flow HOLD_SDC=$(1) \
 		HOLD_ENDS=$(HOLD_GUARD)/$(2)_signoff.tsv HOLD_SLACK=$(HOLD_GUARD)/$(2)_flow.tsv,hold_guard_$(2)_flow)
 
 endef

@@ -5,9 +5,10 @@ set ::clock_tree_built 1
 set end_limit 3000
 
 # parasitics
-# The flow side is the routed repair's view: the routed database and the layout tool's own extraction. The
-# sign-off side reads the final DEF and its extraction, as sign-off's timer does, because plain OpenROAD can't
-# read the layout tool's database.
+# The flow side is the routed repair's view: the routed database, the constraints read before the wires, as
+# load.tcl reads them for the repair, and the layout tool's own extraction. The sign-off side reads the final
+# DEF and its extraction and then the constraints, as sign-off's timer does, because plain OpenROAD can't read
+# the layout tool's database. The order moves the port budgets of shift by up to 5.3 ps.
 if {$side eq "flow"} {
     set input_db 13_final
     source [file join [file dirname [info script]] load.tcl]
@@ -25,12 +26,10 @@ if {$side eq "flow"} {
     foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty -corner $corner $lib }
     read_def $build/final/final.def
     read_spef $build/final/final.spef
+    read_sdc $::env(HOLD_SDC)
 } else {
     error "HOLD_SIDE is '$side', not flow or signoff"
 }
-
-# The constraints come after the parasitics, so that the port budgets count from the extracted tree.
-read_sdc $::env(HOLD_SDC)
 report_worst_slack -min -digits 2
 
 # ends
