@@ -121,11 +121,12 @@ set route_threads 4
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 6
-# The router's extraction read hold kinder than sign-off's by up to 5.3 ps at the fast corner (3.1 ps at the
-# 99th percentile of shift, run r10's layout), so the routed repair adds this guard to the constraints' hold
-# uncertainty of 8 ps and takes every end below it for a miss.
+# The routed repair reads the constraints before extracting, and its view read hold kinder than sign-off's by
+# up to 8.34 ps over the 3,000 worst hold ends of each mode at FF (u_ingress.in_data[217], shift, the 1.2 GHz
+# trial's t3 layout, make hold-guard), most of it from the port budgets of shift. The repair adds this guard
+# to the constraints' hold uncertainty of 8 ps and takes every end below it for a miss.
 set hold_uncertainty 8
-set routed_hold_guard 6
+set routed_hold_guard 9
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
 # setup worse than the flow
 set routed_setup_margin 10
