@@ -75,7 +75,8 @@ module p2p_egress
   logic [6:0]          left_now;
   logic [1:0]          rd_ptr_next;
   logic                abort_pending;
-  logic                x_free;
+  logic                ready_last;
+  logic                x_room;
   logic                m_room;
   logic                dropping;
   logic                proceed;
@@ -101,13 +102,12 @@ module p2p_egress
   logic [6:0]          beats_now;
   logic [BEAT_W-1:0]   first_after;
   logic [6:0]          beats_after;
-  // kept, so that synthesis leaves xb_ready on the last select before the registers
-  (* keep *) logic              started_go;
-  (* keep *) logic [BEAT_W-1:0] slot_go;
-  (* keep *) logic [6:0]        left_go;
-  (* keep *) logic              started_stay;
-  (* keep *) logic [BEAT_W-1:0] slot_stay;
-  (* keep *) logic [6:0]        left_stay;
+  logic                started_go;
+  logic [BEAT_W-1:0]   slot_go;
+  logic [6:0]          left_go;
+  logic                started_stay;
+  logic [BEAT_W-1:0]   slot_stay;
+  logic [6:0]          left_stay;
 
   // macro output stage
   logic                m_valid;
@@ -121,7 +121,22 @@ module p2p_egress
   logic                m_last;
   logic [SB_IDX_W-1:0] m_idx;
 
+  // skid entry
+  logic                skid_valid;
+  logic                skid_load;
+  logic                skid_gclk;
+  logic [DATA_W-1:0]   skid_data;
+  logic [HDR_W-1:0]    skid_hdr;
+  logic [PORT_W-1:0]   skid_port;
+  logic                skid_sop;
+  logic                skid_eop;
+  logic                skid_abort;
+  logic                skid_zero;
+  logic                skid_last;
+  logic [SB_IDX_W-1:0] skid_idx;
+
   // port register
+  logic                x_free;
   logic                x_load;
   logic                x_gclk;
   logic                x_last;
@@ -186,11 +201,20 @@ module p2p_egress
   end
 
   // sequencer, the slot and count of the beat in hand are kept in registers
-  assign x_free = !xb_valid || xb_ready;
-  assign m_room = !m_valid || x_free;
+  // The sequencer and the read enables see xb_ready one cycle late, so that no path runs from the port to
+  // the macros. A read issued while the port register stays full moves the macro stage's beat into the
+  // skid entry, and no read is issued until the skid is empty again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= xb_ready;
+    end
+  end
 
-  // Every decision is taken as if the macro stage had room, and xb_ready, which arrives late in the
-  // cycle, only picks between the two outcomes at the registers.
+  assign x_room = !xb_valid || ready_last;
+  assign m_room = !skid_valid && (!m_valid || x_room);
+
   always_comb begin
     dropping = 1'b0;
     want_read = 1'b0;
@@ -364,11 +388,44 @@ module p2p_egress
     if (rst) begin
       m_valid <= 1'b0;
     end else begin
-      m_valid <= issue || (m_valid && !x_free);
+      m_valid <= issue || (m_valid && (skid_valid || !x_free));
+    end
+  end
+
+  // skid entry
+  assign skid_load = issue && m_valid && !x_free;
+
+  p2p_clock_gate u_skid_gate (
+    .clk  (clk),
+    .en   (skid_load),
+    .te   (scan_en),
+    .gclk (skid_gclk)
+  );
+
+  always_ff @(posedge skid_gclk) begin
+    skid_data <= rd_data;
+    skid_hdr <= m_hdr;
+    skid_port <= m_port;
+    skid_sop <= m_sop;
+    skid_eop <= m_eop;
+    skid_abort <= m_abort;
+    skid_zero <= m_zero;
+    skid_last <= m_last;
+    skid_idx <= m_idx;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_load || (skid_valid && !x_free);
     end
   end
 
   // port register
+  // The live xb_ready moves the port stage, so that a beat taken by the crossbar is never offered twice.
+  // The skid holds a beat only ahead of one in the macro stage, so m_valid covers both.
+  assign x_free = !xb_valid || xb_ready;
   assign x_load = m_valid && x_free;
 
   p2p_clock_gate u_x_gate (
@@ -379,11 +436,19 @@ module p2p_egress
   );
 
   always_ff @(posedge x_gclk) begin
-    xb_hdr <= m_hdr;
-    xb_port <= m_port;
-    xb_data <= {DATA_W{!m_zero}} & rd_data;
-    x_last <= m_last;
-    xb_entry <= m_idx;
+    if (skid_valid) begin
+      xb_hdr <= skid_hdr;
+      xb_port <= skid_port;
+      xb_data <= {DATA_W{!skid_zero}} & skid_data;
+      x_last <= skid_last;
+      xb_entry <= skid_idx;
+    end else begin
+      xb_hdr <= m_hdr;
+      xb_port <= m_port;
+      xb_data <= {DATA_W{!m_zero}} & rd_data;
+      x_last <= m_last;
+      xb_entry <= m_idx;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -401,9 +466,9 @@ module p2p_egress
       xb_eop <= 1'b0;
       xb_abort <= 1'b0;
     end else if (x_load) begin
-      xb_sop <= m_sop;
-      xb_eop <= m_eop;
-      xb_abort <= m_abort;
+      xb_sop <= skid_valid ? skid_sop : m_sop;
+      xb_eop <= skid_valid ? skid_eop : m_eop;
+      xb_abort <= skid_valid ? skid_abort : m_abort;
     end
   end
 
@@ -423,5 +488,12 @@ module p2p_egress
   end
 
   assign idle = !head_valid && !m_valid && !xb_valid && !abort_pending;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!skid_valid || m_valid);
+    end
+  end
 
 endmodule
