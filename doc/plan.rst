@@ -207,6 +207,15 @@ FIFO in cycle n + k and written at S2 in cycle n + k + 1, and the egress reads i
 five cycles after the write. When a beat arrives late, the egress waits at its written bit and sends it at
 most nine cycles after its own FIFO read. An RTL assertion checks the bound.
 
+The egress sequencer and the read enables of the payload macros see ``xb_ready`` through a register, one
+cycle late, because the port's input delay leaves too little of the 1.2 GHz cycle for the path to the
+macros. A read is issued when the skid entry is empty and the macro stage is empty, the port register is
+empty, or ``xb_ready`` was high in the cycle before. If the port register then stays full, the beat in the
+macro stage moves into the one-beat skid entry at that edge, and no read is issued until the skid entry
+has gone to the port register. ``xb_valid``, the beat flags and the port register follow the live
+``xb_ready``, as the interface requires. On an idle engine the read is issued in the same cycle as it would
+be with the live ready, so the bound holds.
+
 The IOTLB stage holds the macro read, four 48-bit compares (slot and iova_page[51:8], qualified by the
 valid bit) and the four-way select within one core cycle. The macro's access time comes from its typical-only Liberty view,
 so the S3 slack is an estimate until the slow corner can be checked against a slow model.
