@@ -153,6 +153,7 @@ module helmsley_p2p
   logic [1:0]          s4_tlb_perm;
   logic [SLOT_W-1:0]   s4_slot;
   logic [PAGE_W-1:0]   s4_iova_page;
+  logic                s4_miss;
 
   // s5
   logic                s5_valid;
@@ -494,6 +495,7 @@ module helmsley_p2p
     .completer_id      (completer_id),
     .s4_valid          (s4_valid),
     .s4_replay         (s4_replay),
+    .s4_miss           (s4_miss),
     .s4_slot           (s4_slot),
     .s4_iova_page      (s4_iova_page),
     .s5_valid          (s5_valid),
@@ -524,7 +526,7 @@ module helmsley_p2p
     .scan_en            (scan_en),
     .s3_slot            (s3_slot),
     .s3_iova_page       (s3_iova_page),
-    .s4_valid           (s4_valid),
+    .s4_miss            (s4_miss),
     .s4_slot            (s4_slot),
     .s4_iova_page       (s4_iova_page),
     .s5_valid           (s5_valid),

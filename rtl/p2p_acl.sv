@@ -31,6 +31,7 @@ module p2p_acl
 
   output logic                    s4_valid,
   output logic                    s4_replay,
+  output logic                    s4_miss,
   output logic [SLOT_W-1:0]       s4_slot,
   output logic [PAGE_W-1:0]       s4_iova_page,
 
@@ -147,6 +148,9 @@ module p2p_acl
       s4_early_fault = FAULT_NONE;
     end
   end
+
+  // a header that will park at s5, a cycle ahead of s5_miss
+  assign s4_miss = s4_valid && (s4_early_fault == FAULT_NONE) && !s4_tlb_hit;
 
   // s5 register
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ module p2p_miss
 
   input  logic [SLOT_W-1:0]   s3_slot,
   input  logic [PAGE_W-1:0]   s3_iova_page,
-  input  logic                s4_valid,
+  input  logic                s4_miss,
   input  logic [SLOT_W-1:0]   s4_slot,
   input  logic [PAGE_W-1:0]   s4_iova_page,
 
@@ -273,13 +273,13 @@ module p2p_miss
   // an entry allocated at s5 is not yet in the table for the header behind it
   assign s4_same_page = (s4_slot == s5_slot) && (s4_iova_page == s5_iova_page);
 
-  // An idle S4 holds whatever the ingress FIFO head row shows, so its match is kept only for a valid header,
-  // or a done walk could be held from being freed for as long as the engine stays idle.
+  // The match is kept only for a header that will park at s5. A replay, a hit or an idle S4, which shows the
+  // ingress FIFO head row, never merges, and its match would only hold a done walk from being freed.
   always_ff @(posedge clk) begin
     if (inv_compare) begin
       cam_q <= inv_hit;
     end else begin
-      cam_q <= {N{s4_valid}} & (cam_hit | (alloc_onehot & {N{alloc && s4_same_page}}));
+      cam_q <= {N{s4_miss}} & (cam_hit | (alloc_onehot & {N{alloc && s4_same_page}}));
     end
   end
 
@@ -697,7 +697,7 @@ module p2p_miss
     end
   end
 
-  assign s4_block = {N{s4_valid && !inv_compare}} & cam_hit;
+  assign s4_block = {N{s4_miss && !inv_compare}} & cam_hit;
   assign free_onehot = free_pick & done_vec & ~nonempty & drained & ~s5_block & ~s4_block;
 
   // the credit comes back a cycle after the free
@@ -811,8 +811,8 @@ module p2p_miss
   end
 
   // checks
-  // A done walk with no header left must have drained before the mark, because replays stop when the
-  // drain of the command starts.
+  // A done walk with no header left is freed before the mark. Its last replay is popped before the drain
+  // starts and its answer two cycles before that, and only a miss that merges into it holds its free.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!s5_miss || park_held);

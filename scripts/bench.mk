@@ -14,7 +14,7 @@ BENCH_CASE_FILES = $(patsubst $(BENCH_CASE_FILE),$(BENCH_BUILD)/case/$(notdir $(
 .PHONY: bench-random bench-random-case
 
 # bad input
-# The case copy of the RTL takes back the valid qualifier of the merge compare, with which idle_replay fails.
+# The case copy of the RTL takes back the miss qualifier of the merge compare, with which idle_replay fails.
 $(BENCH_BUILD)/case/$(notdir $(BENCH_CASE_FILE)): $(BENCH_CASE_FILE) $(BENCH_CASE)
 	@mkdir -p $(@D)
 	sed -f $(BENCH_CASE) $< > $@

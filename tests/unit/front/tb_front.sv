@@ -68,6 +68,7 @@ module tb_front;
 
   logic                  s4_valid;
   logic                  s4_replay;
+  logic                  s4_miss;
   logic [SLOT_W-1:0]     s4_slot;
   logic [PAGE_W-1:0]     s4_iova_page;
 
@@ -170,6 +171,7 @@ module tb_front;
     .completer_id      (completer_id),
     .s4_valid          (s4_valid),
     .s4_replay         (s4_replay),
+    .s4_miss           (s4_miss),
     .s4_slot           (s4_slot),
     .s4_iova_page      (s4_iova_page),
     .s5_valid          (s5_valid),
