@@ -237,10 +237,11 @@ runs shared the machine.
    * - ``helmsley_p2p_MODE_CORNER.sdc`` for func and shift at slow, typical and fast
      - constraints of each mode for one corner, which read without any other file
      - constraints/func.sdc and constraints/shift.sdc with each port reference resolved to the register
-       nearest the mean clock arrival, chosen on extracted wires in a session with that corner alone, as
-       sign-off chooses it. A single file for all corners, chosen with the three loaded, read setup at SS
-       and hold at FF 1.1 ps above the flow, over the read-back's 1 ps tolerance. In shift, the case
-       analysis of ``test_mode`` and ``scan_en`` is written out pin by pin
+       nearest the mean clock arrival, chosen by plain OpenROAD on the final DEF and its extraction with
+       that corner alone loaded, as sign-off chooses it. A single file for all corners, chosen with the
+       three loaded, read setup at SS and hold at FF 1.1 ps above the flow, over the read-back's 1 ps
+       tolerance, and the layout tool's own session chose other registers than sign-off (run r14). In
+       shift, the case analysis of ``test_mode`` and ``scan_en`` is written out pin by pin
    * - ``helmsley_p2p_slow.spef``, ``helmsley_p2p_typical.spef``, ``helmsley_p2p_fast.spef``
      - extracted parasitics of every net with a load
      - a copy of the final extraction: OpenROAD's ``extract_parasitics`` of the final DEF with the kit's

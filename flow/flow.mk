@@ -213,15 +213,16 @@ $(HANDOFF)/helmsley_p2p.lef: $(FLOW_BUILD)/stamps/handoff_lef
 
 # constraints
 # One file for each mode and corner, written with the port references of the routed layout resolved, so that it
-# reads without the sign-off helper. The register nearest the mean clock arrival is chosen with the corner alone
-# loaded, as sign-off chooses it in its session for that corner.
+# reads without the sign-off helper. The register nearest the mean clock arrival is chosen by plain OpenROAD on
+# the final DEF with the corner alone loaded, as sign-off chooses it in its session for that corner.
 define handoff_sdc_rules
 $(FLOW_BUILD)/stamps/handoff_sdc_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
-	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/handoff_sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
+	$$(call stamp,$(HANDOFF_LAYOUT) $(FLOW_BUILD)/final/final.def $(1) flow/handoff_sdc.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
 
 $(HANDOFF)/helmsley_p2p_$(2)_$(3).sdc: $(FLOW_BUILD)/stamps/handoff_sdc_$(2)_$(3)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
-	$$(call run_layout,flow/handoff_sdc.tcl,FLOW_CORNERS=$(3) FLOW_SDC=$(1) HANDOFF_SDC=$$@,handoff_sdc_$(2)_$(3))
+	$(FLOW_ENV) FLOW_CORNERS=$(3) FLOW_SDC=$(1) HANDOFF_SDC=$$@ $(OPENROAD) -exit -no_init -threads 4 flow/handoff_sdc.tcl \
+		> $(FLOW_BUILD)/logs/handoff_sdc_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$(2)_$(3).log; exit 1; }
 endef
 
 $(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_CORNERS),\

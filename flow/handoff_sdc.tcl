@@ -1,12 +1,22 @@
 source [file join [file dirname [info script]] handoff_corners.tcl]
-set input_db 13_final
+set build $::env(FLOW_BUILD)
+set corner $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] load.tcl]
+set_thread_count $threads
 
-# The port budgets count from the register nearest the mean clock arrival. It is chosen here on extracted wires
-# with one corner loaded, as sign-off chooses it for that corner, and written as a plain pin. One file serving
-# every corner, chosen with all three loaded, read setup at SS and hold at FF about 1.1 ps above the flow.
+# The port budgets count from the register nearest the mean clock arrival, as sign-off's helper picks it in
+# plain OpenROAD from the final DEF, its extraction and then the constraints, one corner loaded. About a hundred
+# registers lie within 0.01 ps of the mean, and the layout tool's timer and helper moved them by up to 0.17 ps,
+# enough to pick another register. On the t5 layout of the 1.2 GHz trial that one's early arrival was 0.72 ps
+# earlier, and the views read port hold that much below sign-off (run r14).
+if {[llength $corner] != 1} { error "FLOW_CORNERS must name one corner, not '$corner'" }
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+define_corners $corner
+foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty -corner $corner $lib }
+read_def $build/final/final.def
 read_spef $build/final/final.spef
+read_sdc $::env(FLOW_SDC)
 
 set source_sdc $::env(FLOW_SDC)
 set stream [open $source_sdc]
