@@ -140,6 +140,15 @@ run r12 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,529 (sign-off's cell area plus the macros)
+   * - r14 port hold in shift at FF, views against sign-off (1.2 GHz t5 layout)
+     - a8c38b0 with 27484ae's egress
+     - GDS, sign-off's partial run, hand-off SDC at FF and SS
+     - +26.7 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     -
+     - not read
+     - 31,989 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -160,3 +169,4 @@ Records
    r11_release
    r12_shift_edges
    r13_release
+   r14_port_hold_trace
