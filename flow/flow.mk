@@ -264,11 +264,12 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(corner)
 # views must meet.
 define final_slack_rules
 $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE
-	$$(call stamp,$(HANDOFF_LAYOUT) $(1) flow/final_slack.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
+	$$(call stamp,$(HANDOFF_LAYOUT) $(FLOW_BUILD)/final/final.def $(1) flow/final_slack.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(3))
 
 $(FLOW_BUILD)/reports/final_slack_$(2)_$(3).rpt: $(FLOW_BUILD)/stamps/final_slack_$(2)_$(3)
 	@mkdir -p $$(@D) $(FLOW_BUILD)/logs
-	$$(call run_layout,flow/final_slack.tcl,FLOW_CORNERS=$(3) FLOW_SDC=/dev/null FINAL_SLACK_SDC=$(1) FINAL_SLACK=$$@,final_slack_$(2)_$(3))
+	$(FLOW_ENV) FLOW_CORNERS=$(3) FINAL_SLACK_SDC=$(1) FINAL_SLACK=$$@ $(OPENROAD) -exit -no_init -threads 4 flow/final_slack.tcl \
+		> $(FLOW_BUILD)/logs/final_slack_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/final_slack_$(2)_$(3).log; exit 1; }
 endef
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
