@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, in three independent readings: ordinary
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
-PM-3, and a bench run after RTL freeze found BR-1. The fixes are in the plan and the interface
-specification, and BR-1's in the RTL.
+PM-3, and bench runs after RTL freeze found BR-1 and BR-2. The fixes are in the plan and the interface
+specification, and those of BR-1 and BR-2 in the RTL.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
 sign-off run r12 (commit 7e0dc88, 64 scoreboard entries), which passed and in which every bench run
@@ -222,6 +222,19 @@ reset-check``.
      - ``+test=faults`` (a page mapped after its walk fault), ``+test=idle_replay`` (the miss unit's
        assertion at the marking step)
      - pass on the new RTL; both failed on the RTL of commit 2ce54b0
+   * - BR-2
+     - An invalidation starts while the last replays of a walk are still in S2 to S4. S4 took a match for
+       every valid header, replays and hits included, so the walk's own replays held its free through the
+       drain step. The walk, done with an empty list, met the marking step and was freed only at that edge.
+     - low
+     - S4's match register and its free block take only a header that will park at S5 (``s4_miss``, commit
+       326a81b), as the pipeline model's compare and hold do. No port showed the fault, because a walk left
+       at the marking step is marked stale and takes no more merges (worked out from the RTL). Hits on the
+       page of a done walk in consecutive cycles also held it allocated for as long as they lasted.
+     - ``+test=idle_replay`` (the miss unit's assertion at the marking step), also with bench seeds
+       (``+seed=``) 1 to 20 at both periods
+     - pass on the new RTL (run r14); on the RTL of commit b4a9e19 the run failed at 833.3 ps with seed 1,
+       and with 5 of seeds 1 to 20 at 833.3 ps and 6 of them at 909.1 ps
 
 Surviving mutants
 -----------------

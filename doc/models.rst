@@ -164,7 +164,7 @@ Decided
 
 * A flush answer taken in the same cycle in which the engine's flush is accepted counts as arriving before the acceptance and is dropped.
 * A done walk that an invalidation sends back to waiting has its stale bit cleared at once, so its next answer is installed.
-* At the marking step the message model frees every matching done walk with no header left to replay. The RTL gets this from the drain count, because replays stop when the drain step starts, such a walk was answered at least two cycles before that, and the drain step lasts four cycles against a drain count of five. The variant that keeps such a walk fails, so an RTL assertion must check that no done walk with an empty list matches at the marking step.
+* At the marking step the message model frees every matching done walk with no header left to replay. The RTL gets this from the drain count and from the pipeline model's hold rule, in which only a miss in S4 or S5 holds a done walk. Replays stop when the drain step starts, such a walk popped its last header before that and was answered at least two cycles before the pop, so its drain count has run out and it is freed before the marking step (Plan, Invalidation). The variant that keeps such a walk fails, so an RTL assertion must check that no done walk with an empty list matches at the marking step.
 * The replay carries the walk's translation read at selection, one cycle before the header enters S2.
 * S6 picks any releasable row in the model, which covers round robin.
 
@@ -178,6 +178,13 @@ valid header in S4 and its empty stages have no key, so the model holds the rule
 visible consequence also needs a walk fault, and the model leaves out faults, unsupported requests and
 the writes that the engine drops, so it was not extended. The counterexample is the faults run's case of a
 page mapped after its walk fault, together with ``+test=idle_replay``.
+
+A second bench run found that the RTL compared and held for more than the model does (finding BR-2).
+The model's S4 compare and its hold take only a miss, but the RTL took every valid header, replays and
+hits included. ``+test=idle_replay`` at 1.2 GHz, and at 1.1 GHz with other bench seeds, then met a walk
+whose own last replays were still in S4 during the drain step. The walk was freed only at the marking edge
+and failed the assertion above.
+The RTL now takes a match only for a miss, as the model does, and the models were not changed.
 
 Bench tests
 -----------

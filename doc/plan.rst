@@ -261,11 +261,11 @@ Miss handling
 
 The walk table has 64 entries in the states FREE, NEED_WALK, OUTSTANDING and DONE, each with a stale bit,
 the slot, the page, the first miss's requester ID, the answer, a replay list of parking slots and a drain
-counter. The walk identifier is the entry index. S4 compares the header's slot and page with every entry,
-using a key register loaded a cycle ahead. At S5 a miss merges into the matching entry in NEED_WALK,
-OUTSTANDING or DONE, or else allocates a free one. The header is parked in a free parking slot with its
-scoreboard index and appended to the entry's list. If the entry is DONE, or is answered in that cycle,
-the scoreboard row is written as REPLAY at once.
+counter. The walk identifier is the entry index. S4 compares the slot and page of a header that missed
+the IOTLB with every entry, using a key register loaded a cycle ahead. At S5 a miss merges into the
+matching entry in NEED_WALK, OUTSTANDING or DONE, or else allocates a free one. The header is parked in a
+free parking slot with its scoreboard index and appended to the entry's list. If the entry is DONE, or is
+answered in that cycle, the scoreboard row is written as REPLAY at once.
 
 An entry allocated at S5 is not yet in the table for the S4 compare of the next header. When the header
 in S5 is a miss for the same slot and page as the header in S4, the S4 match is therefore forced to the
@@ -284,8 +284,11 @@ its head header, one replay a cycle (parking read address in one cycle, data in 
 
 A DONE entry with an empty list and a drain counter of 0 is freed, one entry a cycle, picked a cycle
 ahead, so an identifier is reused only after its last header has replayed. The entry is not freed in a
-cycle in which the header in S4 matches it or the header in S5 merges into it (hold a matched walk).
+cycle in which the miss in S4 matches it or the miss in S5 merges into it (hold a matched walk).
 Without this, a miss that follows an IOTLB replacement merges into an entry freed at the same edge.
+Replays, hits and an empty S4 take no match, because they never merge. A match of theirs would only hold
+the walk, and a walk whose last replays were still in S4 during an invalidation's drain would then meet
+the marking step with an empty list.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -299,8 +302,8 @@ page, in five steps:
    its state. An OUTSTANDING entry, or a NEED_WALK entry already loaded into the request register, is
    marked stale, and its answer is dropped and the page walked again. A DONE entry with a non-empty list
    returns to NEED_WALK at once, without the stale bit, and its scoreboard rows in REPLAY return to WAIT,
-   one walk identifier a cycle. A DONE entry with an empty list takes no more merges and is freed when
-   drained. Any other NEED_WALK entry is left as it is, because its walk is issued after the command.
+   one walk identifier a cycle. A DONE entry with an empty list is already free at this step (see
+   below). Any other NEED_WALK entry is left as it is, because its walk is issued after the command.
 3. The IOTLB is swept. Kind 1 writes 256 zero tag words (256 cycles). Kind 2 reads and conditionally
    clears every set (2 cycles a set). Kind 3 treats one set (2 cycles). A fill that arrives during the
    sweep is dropped, because the sweep may already have passed its set, and the replays use the walk
@@ -311,8 +314,12 @@ page, in five steps:
 
 ``ptw_rsp_ready`` is low from the drain of step 1 until the IOTLB sweep ends (a register, so one cycle
 behind the steps), and no walk answer is taken between the compare of step 2 and the end of the sweep.
-The protocol models ask for an RTL assertion that no DONE entry with an empty list matches at step 2. It
-is not yet in the RTL.
+No DONE entry with an empty list matches at step 2, and the miss unit asserts it. Replays stop in the
+first drain cycle, so such an entry popped its last header before step 1, and it was answered at least
+two cycles before that pop. Its drain counter has run out by the fourth drain cycle, when its free is
+picked, and only a miss that merges into it can hold the free, so the entry is free at step 2. One free a
+cycle keeps up, because every such entry can be freed within four cycles of its own last pop, and there is
+one pop a cycle at most.
 
 The cfg side and the core exchange the command by a four-phase handshake. Both clocks are synchronous, so
 no synchronizer is needed. A command of kind 0 completes in the cfg domain and does not reach the core.
