@@ -140,6 +140,15 @@ run r12 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,529 (sign-off's cell area plus the macros)
+   * - r14 S4 walk match only for a miss, 1.2 GHz bench
+     - 326a81b
+     - RTL bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -160,3 +169,4 @@ Records
    r11_release
    r12_shift_edges
    r13_release
+   r14_s4_miss_match
