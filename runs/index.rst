@@ -140,7 +140,7 @@ run r12 (``signoff run --record``), as the sign-off command wrote them.
      - 0
      - 0
      - 31,529 (sign-off's cell area plus the macros)
-   * - r14 port hold in shift at FF, views against sign-off (1.2 GHz t5 layout)
+   * - r14 trial of the 1.2 GHz grade, layout t5
      - a8c38b0 with 27484ae's egress
      - GDS, sign-off's partial run, hand-off SDC at FF and SS
      - +26.7 (sign-off)
@@ -169,4 +169,6 @@ Records
    r11_release
    r12_shift_edges
    r13_release
+   r14_g12_trial
    r14_port_hold_trace
+   r14_s4_miss_match
