@@ -20,6 +20,7 @@ declare -A pass_line=(
   [csr_tb]='^PASS csr_tb$'
   [ingress_tb]='^PASS ingress_tb$'
   [top_smoke_tb]='^PASS top_smoke: '
+  [egress_tb]='^PASS egress_tb$'
 )
 
 # the front bench draws its traffic from the seed, the others ignore it
