@@ -1,5 +1,5 @@
 UNIT_BUILD = build/unit
-UNIT_TOPS = tb_front clkrst_tb counters_tb csr_tb ingress_tb top_smoke_tb egress_tb
+UNIT_TOPS = tb_front clkrst_tb counters_tb csr_tb ingress_tb top_smoke_tb egress_tb miss_tb
 UNIT_FILES = $(RTL_FILES) $(sort $(wildcard rtl/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) tests/unit/core_clock.sv
 UNIT_CASE ?= tests/cases/unit_counter_high_flag.sed
 UNIT_CASE_FILE ?= rtl/p2p_counters.sv

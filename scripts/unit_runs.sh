@@ -21,6 +21,7 @@ declare -A pass_line=(
   [ingress_tb]='^PASS ingress_tb$'
   [top_smoke_tb]='^PASS top_smoke: '
   [egress_tb]='^PASS egress_tb$'
+  [miss_tb]='^PASS miss_tb$'
 )
 
 # the front bench draws its traffic from the seed, the others ignore it
