@@ -240,15 +240,30 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws its mutants from a netlist of the RTL, in which one RTL line can stand for
-several nets, so a mutant can reach a single branch of a line. Five survivors of the r06 draw, the same five in r10, are not caught
-by the bench of commit a5fb417. Each was read off the mutated netlist and applied by hand to a copy of the
-RTL. The copies of survivors 8 and 95 were run in Verilator with the whole bench list of commit 3afd482,
-which adds ``+test=high_row`` and ``+test=startup_command``, and no run fails. The copies of the three
-counter survivors were run in the counters unit bench. Four of the mutants cannot change a port in any
-sequence that the interface specification allows, and the fifth needs 2^48 walks. All five stay listed as
-survivors.
-The two new runs are not in the sign-off bench list, because sign-off allows at most 12 runs and the list
-is full, and the counters unit bench is run by hand, not by ``make ci``.
+several nets, so a mutant can reach a single branch of a line. The r15 draw, in the sign-off of commit
+172a6fd, leaves seven survivors: 8, 13, 24, 93, 95, 108 and 109. Five of them are the survivors of the r06
+and r10 draws under the numbers of this draw. The counter 2 compare that was 108 is now 109, with the same
+text, and 8, 13 and 93 keep their numbers and text. Survivor 95 has the same text as before except that it
+names the verdict gate of scoreboard row 51 instead of row 50. Rows are copies of one generate block, so
+its argument holds unchanged, but the netlist of this draw was not read again to confirm that the
+inversion reaches the same branch. The two new survivors come from RTL changed in this release: 24 from the
+miss unit's S4 match and 108 from the egress's registered ``xb_ready``.
+
+For the r06 draw each survivor was read off the mutated netlist and applied by hand to a copy of the RTL.
+The copies of 8 and 95 (row 50) were run in Verilator with the whole bench list of commit 3afd482, which
+adds ``+test=high_row`` and ``+test=startup_command``, and no run fails. The copy of 95 on row 51 was not
+made or run. The counter survivors (13, 93 and now 109) fail the counters unit bench. Survivors 24 and 108
+were applied by hand from the text of this draw and fail the miss unit and egress unit benches. Unit
+benches do not count in sign-off's mutant check, which runs the locked bench only, so all seven stay
+listed as survivors. Survivor 24 changes the ports in a sequence that the interface specification allows
+(see its row) but that the locked bench does not produce. Survivor 108 changes only the cycles in which
+beats leave. Of the rest, 8, 13, 95 and 109 cannot change a port in any allowed sequence, and 93 needs
+2^48 walks.
+
+The unit benches run in ``make unit``, which ``make ci`` runs. Each of the three benches
+that catch a survivor also runs on a broken copy kept in tests/cases and must fail there with a given line.
+The runs of ``+test=high_row`` and ``+test=startup_command`` are not in the sign-off bench list, because
+sign-off allows at most 12 runs and the list is full.
 
 .. list-table::
    :header-rows: 1
@@ -256,12 +271,13 @@ is full, and the counters unit bench is run by hand, not by ``make ci``.
 
    * - survivor
      - mutation in the netlist
-     - why no port shows it
+     - effect at the ports
      - cases run
    * - 95 (control)
-     - Row 50's S5 select is inverted only where it blocks the last branch of the row state, the return
-       from REPLAY to WAIT on a revert broadcast. Row 50 then stays in REPLAY when a command reverts its
-       walk, and it would take WAIT in place of its verdict if a revert met its own S5 write.
+     - Row 51's S5 select (row 50's in r06 and r10) is inverted only where it blocks the last branch of
+       the row state, the return from REPLAY to WAIT on a revert broadcast. The row then stays in REPLAY
+       when a command reverts its walk, and it would take WAIT in place of its verdict if a revert met its
+       own S5 write.
      - WAIT and REPLAY differ in nothing that leaves the scoreboard. Neither asks for a release or is
        marked by a command, and a row leaves both only by its S5 write, a free or a new allocation. Replays
        stop in the first drain cycle of a command and a pop reaches S5 five cycles later, while the first
@@ -271,9 +287,9 @@ is full, and the counters unit bench is run by hand, not by ``make ci``.
      - ``high_row`` holds 50 hits at ``xb_ready`` with an unsupported request and then a write fault in
        row 50, and parks 55 misses of one page whose walk is answered 0 to 15 cycles before a page
        command. In 13 of the 16 settings row 50 went back from REPLAY to WAIT, as a print added to one
-       build showed. The run passes on the mutated copy. A copy that writes row 50's verdict whenever the row is
-       not selected, as the survivor's text can be read, fails every run during power-up with a TLP on
-       ``xb_`` that no request asked for.
+       build showed. The run passes on the mutated copy. A copy that writes row 50's verdict whenever the
+       row is not selected, as the survivor's text can be read, fails every run during power-up with a TLP
+       on ``xb_`` that no request asked for. These runs were made on row 50 and not repeated on row 51.
    * - 8
      - ``state[0]`` reads as 0 in the idle test of the sweep report bit, so a sweep start in SWEEP_CLEAR
        would also set ``sweep_reports``.
@@ -289,9 +305,9 @@ is full, and the counters unit bench is run by hand, not by ``make ci``.
        the assertions off, the mutated copy fails it, because a command kept over the reset completes with
        the start-up sweep 266 cycles after the release. The same copy without the mutant never completes
        that command.
-   * - 13, 108
+   * - 13, 109
      - The compare of bits 47:32 with FFFE, which sets the high flag on a carry out of bits 31:0, uses
-       FBFE in counter 5 (13) or is inverted in counter 2 (108).
+       FBFE in counter 5 (13) or is inverted in counter 2 (109, 108 in r06 and r10).
      - The flag is wrong only until the counter's next event, which sets it from bits 47:32 again. The top
        part counts only on an event that finds the low flag set, that is 65,535 events after a carry out
        of bits 31:0 at the earliest, so the wrong flag is never used and the counts are equal in every
@@ -305,3 +321,34 @@ is full, and the counters unit bench is run by hand, not by ``make ci``.
        bench at 10 us of simulated time per second at best, which makes about 800 years.
      - The counters unit bench sets the counter just below bit 48 and counts past it. It fails on the
        copy, which reads 3 in place of 2^48 + 3.
+   * - 24
+     - The S4 match ignores the FREE state. A key register is written only at allocation, so a freed walk
+       entry keeps its slot and page until it is allocated again, and a miss on that key matches it.
+     - Visible. The miss merges at S5 into the FREE entry, so no walk is allocated or requested for it and
+       its header is never replayed, as for all 64 misses of the unit bench's second round. At the
+       engine's ports the TLP never leaves. It takes a miss on a slot and page whose walk entry has been
+       freed and not yet reused, for example a walk answered with status fault, which is not filled into
+       the IOTLB, and a later request to the same page before any other miss, or the same after an IOTLB
+       replacement or an invalidation of a page whose walk was ok.
+     - The miss unit bench walks 64 keys, one in every entry, with the answers held until all 64 are
+       parked, answers them (every third with status fault) and waits for the 64 frees. It then misses on
+       the same 64 keys again. Every miss must allocate (``walk_return_header`` low at S5), its walk must
+       be requested with its key, and every header must replay once with its walk's answer. The RTL passes.
+       The copy without ``!free_vec[i]`` fails at the first miss of the second round (scoreboard row 64
+       merged into walk 0), and a copy that drops the term for entry 49 alone fails at the 50th (row 113
+       into walk 49).
+   * - 108 (control)
+     - The egress's room test reads ``xb_valid || ready_last``. A read then waits for the registered
+       ready while the port register is empty, and is issued on a stale ready while the port register is
+       held, where the skid entry catches the beat.
+     - No beat is lost, repeated or changed, and the outputs hold while ``xb_ready`` is low. Only the
+       cycles in which beats leave change. With ``xb_ready`` low for the one cycle after
+       a four-beat release, the beats leave 3, 5, 6 and 7 cycles after the release instead of 3, 4, 5 and
+       6. With ``xb_ready`` low while the port is empty and high from cycle r, they leave at r to r + 3
+       instead of r, r + 1, r + 3 and r + 4.
+     - The egress unit bench drives releases and payload writes into the egress and the payload buffer,
+       with stalls of 1 to 6 cycles, single-cycle drops, long runs of ``xb_ready`` and random ready, late
+       beats, drops and header-only entries. It checks every beat, the holds and the slot and entry frees,
+       and compares ``rd_valid`` and ``xb_valid`` in every cycle with the read rule of the plan (Hit
+       latency). Directed cases fix the cycles in which the beats leave. The RTL passes, and the copy fails
+       at the first cycle in which a read waits with the port register empty.
