@@ -63,6 +63,16 @@ foreach inst $trunk_cells {
 foreach load $loads { [lindex $load 0] connect $scan_clock_net }
 puts "scan_clk trunk: [llength $trunk_cells] cells taken out, [llength $loads] root pins"
 
+# port register gates
+# Each is set before the tree and kept, so that the tree is balanced through the cell that stays.
+foreach name $port_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no port register gate $name" }
+    replace_cell [get_cells $name] $port_gate_master
+    $inst setDoNotTouch 1
+    puts "port register gate $name: [[$inst getMaster] getName]"
+}
+
 # tree
 # The tree is built in shift, where scan_clk reaches every register through both root muxes, so the pcie
 # tree is balanced against the core tree and the cfg branch.
@@ -71,16 +81,6 @@ estimate_parasitics -placement
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 file mkdir $build/reports
 report_cts -out_file $build/reports/cts.rpt
-
-# port register gates
-foreach name $port_gates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "no port register gate $name" }
-    regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
-    replace_cell [get_cells $name] $port_gate_size$flavour
-    $inst setDoNotTouch 1
-    puts "port register gate $name: [[$inst getMaster] getName]"
-}
 
 # The trunk of scan_clk is no clock in func, so func repair would take its buffers out: they are kept.
 set trunk_cells {}

@@ -90,9 +90,9 @@ set clock_root_master AO22*
 set scan_clock_port scan_clk
 # The clock gate of the xb_ port registers takes xb_ready at its enable, 500 ps into the cycle, while its clock
 # runs about 165 ps ahead of the registers'. The tree builder gave it ICGx8DC, whose enable setup at SS is
-# 85.6 ps against about 46 ps for ICGx5, so it is held at ICGx5 of the threshold that the builder chose.
+# 85.6 ps against about 40 ps for ICGx5, so it is held at ICGx5 in LVT, as the tree's buffers are.
 set port_gates {u_egress.u_x_gate.u_icg}
-set port_gate_size ICGx5
+set port_gate_master ICGx5_ASAP7_75t_L
 
 # corners
 # Hold is repaired at the fast corner as well, where the macros' 50 ps of hold binds. The first file of
