@@ -75,4 +75,4 @@ check-route: $(FLOW_BUILD)/13_final.odb
 # routed layout, which run whatever sign-off found; the target fails if either does
 signoff: gds
 	rc=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(GRADE) || rc=1; \
-	$(MAKE) own-checks check-route check-floorplan hold-guard CELL_HOLD_REPAIRED=1 || rc=1; exit $$rc
+	$(MAKE) -j 4 own-checks check-route check-floorplan hold-guard CELL_HOLD_REPAIRED=1 || rc=1; exit $$rc
