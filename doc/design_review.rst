@@ -236,6 +236,70 @@ reset-check``.
      - pass on the new RTL (run r14); on the RTL of commit b4a9e19 the run failed at 833.3 ps with seed 1,
        and with 5 of seeds 1 to 20 at 833.3 ps and 6 of them at 909.1 ps
 
+Speed grade review
+------------------
+
+The plan of the 1.2 GHz grade was read against the requirements for what breaks when the core period moves
+from 909.09 to 833.3 ps. Its findings SG-1 to SG-5 are covered as follows; run r14 is the trial of the
+grade (runs/r14_g12_trial.rst) and r15 its whole sign-off (runs/r15_g12_signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 7 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - SG-1
+     - A registered ``xb_ready`` alone repeats a beat that the crossbar took, and the live ready still
+       reaches the port register's clock gate, whose clock runs two tree levels ahead.
+     - high
+     - The sequencer, the read issue and the 16 read enables take ``xb_ready`` from a register. The live
+       ready loads only the output stage: ``xb_valid``, the beat flags, the port register's gate and a
+       one-beat skid entry that takes the macro stage's word when a read was issued on a stale ready.
+       Reads wait for an empty skid (commit 27484ae). The port register's gate is held at ICGx5.
+     - the locked bench's crossbar, which drops ``xb_ready`` at random, at 833.3 ps in every sign-off;
+       ``make latency``; the port to gate enable path in r14
+     - pass: bench 17 of 17 at 833.3 ps in r15 and at 909.09 ps in r16; ``make latency`` 9 cycles at both
+       periods; port to gate enable +25.9 ps at SS in the flow (r14), and the skid gate's enable, the worst
+       setup of r15, +21.0 ps at sign-off
+   * - SG-2
+     - 3% of 833.3 ps is 24.999 ps, under the locked 25 ps, and 3% of 1666.6 ps under 50 ps.
+     - high
+     - The constraints write the period rounded down and each setup uncertainty rounded up to 0.1 ps:
+       25.0 and 50.0 ps at 1.2 GHz, 27.3 and 54.6 ps at 1.1 GHz.
+     - sign-off's sdc check in both modes at every corner of the 1.2 GHz configuration
+     - pass: sdc 24 of 24 items in r15
+   * - SG-3
+     - The shift constraints, the flow's shift sessions and the own checks keep 909.09 ps.
+     - high
+     - One variable, ``CORE_PERIOD_PS``, set by each grade's configuration as a mode variable and by
+       ``make GRADE=...`` for the flow, the benches and the own checks. The reset check, the unit benches,
+       the clock check and the bench verdicts print the period they ran at and fail on another.
+     - sign-off's sdc and constrained checks in shift for the 1.2 GHz configuration; ``make reset-check``
+       with the other grade's period, which must fail
+     - pass: sdc and constrained in r15 (24 and 19 items); the reset check at 909.09 ps fails the 1.2 GHz
+       grade as it must
+   * - SG-4
+     - The released layout, repaired to about +10 ps at 909 ps, misstates the classes at 833.3 ps.
+     - medium
+     - The unchanged RTL and floorplan went through placement, the tree, repair and global routing at
+       833.3 ps, and each failing end was sorted by class (``make trial``).
+     - r14, with the histogram of the worst 2,000 ends and the marked placement
+     - done: of 11,716 failing ends in the first trial all but those behind ``xb_ready`` came from the
+       shift session's sizing, a flow fault; the ``xb_ready`` class needed the RTL (SG-1)
+   * - SG-5
+     - The hit path has no cycle to spare and the IOTLB's budget was not measured.
+     - high
+     - No register is added on the hit path or in the S1 credit loop. The trial showed the lookup meeting
+       833.3 ps in one cycle without a change to its logic.
+     - ``make latency`` on the final RTL; the IOTLB class's slack at SS in every record of the grade
+     - pass: ``make latency`` 9 of 9 cycles on the final RTL at both periods; IOTLB class at SS +44.9,
+       +66.8 and +81.5 ps on the global routes of r14 t3, t4 and t5
+
 Surviving mutants
 -----------------
 

@@ -8,7 +8,8 @@ that stage before any hold repair. r05 and r06 give the sign-off command's worst
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
 out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded from the whole
-run r12 (``signoff run --record``), as the sign-off command wrote them.
+run r12 (``signoff run --record``), as the sign-off command wrote them; the 1.2 GHz grade's rows come from r15,
+and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +150,24 @@ run r12 (``signoff run --record``), as the sign-off command wrote them.
      -
      - not read
      - 31,989 (sign-off's cell area plus the macros)
+   * - r15 1.2 GHz grade, whole sign-off, passed; own clock check missed scan_clk insertion by 2.2 ps
+     - c8616e8
+     - GDS, whole sign-off
+     - +21.0 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - 32,185 (sign-off's cell area plus the macros)
+   * - r16 1.1 GHz grade, recorded checks on the new RTL
+     - c8616e8
+     - GDS, six checks of sign-off
+     - +38.8 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 0
+     - 0
+     - 31,890 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -172,3 +191,5 @@ Records
    r14_g12_trial
    r14_port_hold_trace
    r14_s4_miss_match
+   r15_g12_signoff
+   r16_g11_record
