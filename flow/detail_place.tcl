@@ -13,6 +13,27 @@ foreach name $case_ports {
         -net_name ${name}_port_net
 }
 
+# Every port buffer is kept through the repairs after this one: a func repair took out the buffer of
+# xb_ready to shorten its path to the skid entry's clock gate, and sign-off's electrical check failed the
+# port (1.2 GHz grade, commit 2f5c380).
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in [concat $clock_root_ports $scan_clock_port]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[dict exists $port_buffer_masters [$bterm getName]]} {
+                replace_cell [get_cells [$inst getName]] [dict get $port_buffer_masters [$bterm getName]]
+            }
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "port buffers kept: $kept"
+
 # repair, with the trees of scan_en and test_mode, which func holds at 0
 source [file join [file dirname [info script]] case_trees.tcl]
 repair_case_trees 0 $repair_slew_margin $repair_cap_margin

@@ -282,7 +282,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,$(HANDOFF_SDCS),\
 # largest difference, rounded up, must not exceed routed_hold_guard, and the script must refuse the case pair.
 HOLD_GUARD := $(FLOW_BUILD)/hold_guard
 HOLD_GUARD_SDCS := $(FLOW_SDC) $(SHIFT_SDC)
-HOLD_GUARD_CASE := tests/cases/hold_guard_10ps
+HOLD_GUARD_CASE := tests/cases/hold_guard_20ps
 
 .PHONY: hold-guard hold-guard-case
 

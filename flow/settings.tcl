@@ -74,6 +74,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
 # buffer of every data port, and the inputs that the func constraints hold by case analysis
 set port_buffer BUFx4_ASAP7_75t_R
+# xb_ready reaches the port register gate's enable against the gate's early clock, with about 60 ps from the
+# port at 833.3 ps, so its buffer, which every repair keeps, is a strong SLVT one.
+set port_buffer_masters {xb_ready BUFx12f_ASAP7_75t_SL}
 set case_ports {scan_en test_mode}
 # margins of the repair after placement, in percent of the Liberty limits
 set repair_slew_margin 15
@@ -121,12 +124,13 @@ set route_threads 4
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 6
-# The routed repair reads the constraints before extracting, and its view read hold kinder than sign-off's by
-# up to 8.34 ps over the 3,000 worst hold ends of each mode at FF (u_ingress.in_data[217], shift, the 1.2 GHz
-# trial's t3 layout, make hold-guard), most of it from the port budgets of shift. The repair adds this guard
-# to the constraints' hold uncertainty of 8 ps and takes every end below it for a miss.
+# The routed repair reads the constraints before extracting, and its view read hold kinder than sign-off's
+# over the 3,000 worst hold ends of each mode at FF (make hold-guard) by +2.7 to +3.2 ps at the 99th
+# percentile, and by +4.80 to +10.68 ps at most, each maximum a single end, on the six layouts measured in
+# runs r14 to r16. The repair adds this guard to the constraints' hold uncertainty of 8 ps and takes every
+# end below it for a miss.
 set hold_uncertainty 8
-set routed_hold_guard 9
+set routed_hold_guard 11
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
 # setup worse than the flow
 set routed_setup_margin 10
