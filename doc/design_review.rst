@@ -8,8 +8,9 @@ PM-3, and bench runs after RTL freeze found BR-1 and BR-2. The fixes are in the 
 specification, and those of BR-1 and BR-2 in the RTL.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off run r12 (commit 7e0dc88, 64 scoreboard entries), which passed and in which every bench run
-passes; r10 (commit 50ed9c0) gave the same. The Murphi models and their variants pass as the protocol
+sign-off run r15 of the 1.2 GHz grade (commit c8616e8, 64 scoreboard entries), which passed and in which
+every bench run passes at 833.3 ps; the bench of r16 passed every run at 909.09 ps on the same RTL, and r12
+and r10 gave the same on the RTL before this release. The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.
