@@ -17,7 +17,7 @@ foreach name $case_ports {
 # xb_ready to shorten its path to the skid entry's clock gate, and sign-off's electrical check failed the
 # port (1.2 GHz grade, commit 2f5c380).
 set kept 0
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$keep_all_port_buffers ? [$block getBTerms] : {}}] {
     if {[$bterm getName] in [concat $clock_root_ports $scan_clock_port]} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

@@ -25,6 +25,20 @@ report_worst_slack -min -digits 1
 repair_routed_hold $routed_hold_margin $rules $routed_setup_margin
 set_hold_uncertainty $hold_uncertainty
 extract_parasitics -for_timing -ext_model_file $rules
+
+# A pass can leave ends that miss hold at the constraints' own uncertainty: one SRAM input of the 1.1 GHz
+# grade at -0.7 ps (commit be90c03), whose hold buffers did not route, and which the final report then read
+# 3.0 ps under its margin. The repair runs again with further rounds while any end misses, twice more at most.
+set passes 1
+while {[worst_slack -min] < 0 && $passes < 3} {
+    report_worst_slack -min -digits 1
+    set_hold_uncertainty [expr {$hold_uncertainty + $routed_hold_guard}]
+    repair_routed_hold_more $routed_hold_margin $rules $routed_setup_margin
+    set_hold_uncertainty $hold_uncertainty
+    extract_parasitics -for_timing -ext_model_file $rules
+    incr passes
+}
+puts "routed hold repair: $passes passes"
 check_annotation route_hold
 check_clock_edges route_hold
 report_worst_slack -min -digits 1

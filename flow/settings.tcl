@@ -74,8 +74,11 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.70
 # buffer of every data port, and the inputs that the func constraints hold by case analysis
 set port_buffer BUFx4_ASAP7_75t_R
-# xb_ready reaches the port register gate's enable against the gate's early clock, with about 60 ps from the
-# port at 833.3 ps, so its buffer, which every repair keeps, is a strong SLVT one.
+# At 833.3 ps a func repair took out the buffer of xb_ready, whose path to the port register gate's enable has
+# about 60 ps from the port, so the 1.2 GHz grade keeps every port buffer through the repairs, xb_ready's a
+# strong SLVT one. The 1.1 GHz grade keeps them free: kept, they left one payload SRAM input 3.0 ps under its
+# hold margin at FF, where the routed repair's buffers did not route (commit be90c03).
+set keep_all_port_buffers [expr {$core_period < 900}]
 set port_buffer_masters {xb_ready BUFx12f_ASAP7_75t_SL}
 set case_ports {scan_en test_mode}
 # margins of the repair after placement, in percent of the Liberty limits
