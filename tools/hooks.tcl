@@ -16,6 +16,12 @@ proc repair_routed_hold {hold_margin rules {setup_margin 0}} {
         -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
 }
 
+# the same, with the tool's further rounds, for ends that a first repair left missing
+proc repair_routed_hold_more {hold_margin rules {setup_margin 0}} {
+    repair_routed_timing -skip_design -more_rounds -hold_margin $hold_margin -setup_margin $setup_margin \
+        -hold_args -hold_missed_only -extract_args [list -ext_model_file $rules]
+}
+
 # router rule check of the routed design without routing
 proc check_routed_rules {report} {
     detailed_route -check_only -output_drc $report
