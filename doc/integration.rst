@@ -8,7 +8,7 @@ port. Port behaviour is specified in the interface specification.
 Clocks
 ------
 
-``core_clk`` (1.1 GHz) comes from the SoC clock generator, ``pcie_clk`` (1.0 GHz) from the root-port
+``core_clk`` (1.1 GHz, or 1.2 GHz in the grade ``helmsley_p2p_g12``) comes from the SoC clock generator, ``pcie_clk`` (1.0 GHz) from the root-port
 controller, and ``scan_clk`` (200 MHz) from the test controller. cfg_clk is made inside the block from
 ``core_clk`` at half its rate and has no port.
 
@@ -72,40 +72,40 @@ setup uncertainty (3% of the period).
      - clock
      - input delay (ps)
      - output delay (ps)
-     - block share (ps)
+     - block share, 1.1 / 1.2 GHz (ps)
    * - ``rp_`` inputs, ``rp_ready``
      - pcie_clk
      - 450
      - 450
-     - 520
+     - 520 / 520
    * - ``xb_`` outputs, ``xb_ready``
      - core_clk
      - 500
      - 500
-     - 382
+     - 382 / 308
    * - ``ptw_``
      - core_clk
      - 400
      - 400
-     - 482
+     - 482 / 408
    * - ``axi_``
      - cfg_clk
      - 730
      - 730
-     - 1034
+     - 1034 / 886
    * - ``cfg_phase``
      - core_clk
      -
      - 400
-     - 482
+     - 482 / 408
    * - ``cfg_irq``
      - cfg_clk
      -
      - 730
-     - 1034
+     - 1034 / 886
 
 The reset inputs are asynchronous. Their delay from the pin to the first synchronizer stage is bounded by
-one ``core_clk`` period (909 ps). The specification sets no budget for ``cfg_phase`` and ``cfg_irq``, so
+one ``core_clk`` period (909.09 ps at 1.1 GHz, 833.3 ps at 1.2 GHz). The specification sets no budget for ``cfg_phase`` and ``cfg_irq``, so
 ``cfg_phase`` takes 400 ps of ``core_clk`` like the walker link and ``cfg_irq`` 730 ps of cfg_clk like
 AXI4-Lite. In func the scan ports (``scan_en``, ``scan_in``, ``scan_out``) keep a nominal 100 ps of
 ``core_clk`` so that every port has a budget. In shift only ``scan_clk`` is defined, and every port is
@@ -200,7 +200,7 @@ reset gates and the SE pins of the scan registers) and give the clock gates' tes
 analysis. Held at 1 there, SE makes the kit's clock gate keep only its conditional falling arc from CLK to
 GCLK, and OpenSTA then passes no rising edge to the registers behind the gate. Left free, it keeps the
 unconditional arc, which passes both edges as a gate held open does. The test enables are bounded instead
-by one ``core_clk`` period (909.09 ps) from the ports, as the resets are, with no hold check, and the flow
+by one ``core_clk`` period of the grade from the ports, as the resets are, with no hold check, and the flow
 repairs the trees of ``scan_en`` and ``test_mode`` for that bound in its shift sessions. A top-level timer must not put the case
 analysis back on the ports: OpenSTA then sees a rising edge at 5,114 of the 36,267 register clock pins of
 the r10 layout.
@@ -327,28 +327,27 @@ under 1 ps. A model written from other constraints, at another corner or with th
 errs by far more. The block's own setup figure is the model's definition: the data delay from the port
 less the capture clock's latency, plus the register's setup time, at the worst endpoint.
 
-Hand-off note, run r12
-----------------------
+Hand-off note
+-------------
 
-The figures below are of run r12, the whole sign-off that ``make signoff`` ran without ``--release`` on the
-layout of commit 7e0dc88, which ended ``SIGNOFF PASS helmsley_p2p: 28 passed``. Each figure names its
-source: the sign-off report of r12, the project's own checks on the same layout, or the read-back of the
-views that ``make handoff`` built from that layout in the same build folder (``make check-handoff``). A
-figure marked as an estimate rests on the SRAM macros' timing or power views, which exist at the typical
-corner only and take a 10% derate at every corner.
+The views of the 1.2 GHz grade are built by ``make handoff GRADE=helmsley_p2p_g12`` from its released
+layout, which the release run r17 signed off, and ``make check-handoff`` reads them back. The layout that
+the current commit builds for that grade is byte-identical to r17's, and the views below were built and
+read back from it. Each figure names its source: sign-off's report of r17, the project's own checks that
+followed it on the same layout, or the read-back of the views. A figure marked as an estimate rests on the
+SRAM macros' timing or power views, which exist at the typical corner only and take a 10% derate at every
+corner. The 1.1 GHz grade of this RTL has no released layout; its figures close this section.
 
-Flow, views and sign-off
-~~~~~~~~~~~~~~~~~~~~~~~~
+1.2 GHz grade, run r17
+~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back passed every check, and its three bad views failed as they must. The flow's final slack and
-the read-back agree within 0.69 ps in every mode and corner, and every one of the 36,267 register clock
-pins sees a rising edge in both modes at every corner. Since the SPEF view is the final extraction, which
-equals sign-off's, the flow and the views differ from sign-off only where the port budgets choose their
-reference register.
+The read-back passed every check, and its three bad views failed as they must. The views read the flow's
+final slack to 0.01 ps in every mode and corner, since both now time the final DEF and its extraction in
+OpenROAD with the port references that sign-off picks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 16 16 16 14 12
+   :widths: 14 12 16 16 16 14
 
    * - mode, corner
      - check
@@ -356,275 +355,213 @@ reference register.
      - views, read-back (ps)
      - sign-off (ps)
      - views less flow (ps)
-     - read-back
    * - func, SS
      - setup
-     - 33.04
-     - 32.87
-     - +32.89 (estimate)
-     - -0.17
-     - pass
+     - 6.78
+     - 6.78
+     - +6.78
+     - +0.00
    * - func, SS
      - hold
-     - 25.17
-     - 25.16
-     - +25.16
+     - 30.95
+     - 30.94
+     - +30.95
      - -0.01
-     - pass
    * - func, TT
      - setup
-     - 110.87
-     - 110.84
-     - +109.56 (estimate)
-     - -0.03
-     - pass
+     - 90.16
+     - 90.16
+     - +90.16
+     - +0.00
    * - func, TT
      - hold
-     - 16.26
-     - 16.25
-     - +16.25
-     - -0.01
-     - pass
+     - 23.10
+     - 23.10
+     - +23.10
+     - +0.00
    * - func, FF
      - setup
-     - 149.81
-     - 149.84
-     - +149.37 (estimate)
-     - +0.03
-     - pass
+     - 134.72
+     - 134.72
+     - +134.72
+     - +0.00
    * - func, FF
      - hold
-     - 9.87
-     - 9.82
-     - +9.82
-     - -0.05
-     - pass
+     - 14.38
+     - 14.38
+     - +14.38
+     - +0.00
    * - shift, SS
      - setup
-     - 410.65
-     - 411.34
-     - +411.34
-     - +0.69
-     - pass
+     - 119.65
+     - 119.65
+     - +119.65
+     - +0.00
    * - shift, SS
      - hold
-     - 25.17
-     - 25.16
-     - +24.41
+     - 30.95
+     - 30.94
+     - +30.95
      - -0.01
-     - pass
    * - shift, TT
      - setup
-     - 542.85
-     - 543.33
-     - +543.33
-     - +0.49
-     - pass
+     - 326.92
+     - 326.92
+     - +326.92
+     - +0.00
    * - shift, TT
      - hold
-     - 14.53
-     - 14.28
-     - +13.51
-     - -0.25
-     - pass
+     - 23.10
+     - 23.10
+     - +23.10
+     - +0.00
    * - shift, FF
      - setup
-     - 593.81
-     - 593.87
-     - +593.87
-     - +0.06
-     - pass
+     - 438.28
+     - 438.28
+     - +438.28
+     - +0.00
    * - shift, FF
      - hold
-     - 6.14
-     - 5.91
-     - +7.62
-     - -0.23
-     - pass
+     - 14.38
+     - 14.38
+     - +14.38
+     - +0.00
 
-The worst hold at FF lies on the same path in all three: ``u_sb.g_row[30].walk_id_row[0]`` to
-``u_sb.g_row[37].walk_id_row[0]`` (scan input) in func, and ``rp_hdr[108]`` to ``u_ingress.in_hdr[108]``
-in shift. On that port path sign-off reads hold 1.7 ps above the views at FF and 0.8 ps below them at TT, which was not
-traced further. The shift setup figures end at the clock gates' test enables, which the constraints bound
-by 909.09 ps from ``scan_en`` and ``test_mode``.
+Worst paths at sign-off:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - view
-     - read-back of the r12 views
-   * - LEF
-     - class BLOCK, 252.72 by 252.72 um as the DEF's die, 1,642 signal pins and VDD and VSS as in the DEF,
-       the notch obstructed on M1 to M9 and Pad, no pin in it
-   * - GDS
-     - one top cell ``helmsley_p2p``, which places all 489,419 components of the DEF in their 268 masters
-       and 1,337,621 vias, on 46 layers, all of them in the kit's table
-   * - netlist
-     - 113,988 instances and 1,642 ports, with only the tap cells as black boxes, and 16 chains of 36,228
-       registers and lockup latches traced from ``scan_in`` to ``scan_out`` through 2,216 buffers and
-       inverters
-   * - SDC
-     - each file reads without a warning; in shift, 36,267 of 36,267 register clock pins see a rising
-       edge
-   * - SPEF
-     - every net with a load at each corner; 143 drivers have no load and no parasitics
-   * - Liberty
-     - at each corner all 1,642 ports, 790 setup, 785 hold and 789 clock-to-output arcs against
-       ``core_clk`` and ``pcie_clk``, as the block's timing has them; largest setup difference 0.48, 0.46
-       and 0.10 ps and largest clock-to-output difference 0.65, 0.66 and 0.47 ps at SS, TT and FF
+   * - check
+     - worst path, SS, TT and FF (ps)
+   * - setup, func
+     - +6.8, +90.2, +134.7: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``
+   * - hold, func
+     - +30.9, +23.1, +14.4: ``u_miss.fill_page[23]$_DFF_P_/QN to u_iotlb.command_tag[36]$_DFF_P_/SI``; ``u_s1.s2_hdr[94]$_DFF_P_/QN to u_hdr.s3_hdr[94]$_DFF_P_/D``
+   * - setup, shift
+     - +119.7, +326.9, +438.3: ``scan_en to u_miss.g_park[51].u_next_gate.u_icg/SE``
+   * - hold, shift
+     - +30.9, +23.1, +14.4: ``u_miss.fill_page[23]$_DFF_P_/QN to u_iotlb.command_tag[36]$_DFF_P_/SI``; ``u_s1.s2_hdr[94]$_DFF_P_/QN to u_hdr.s3_hdr[94]$_DFF_P_/D``
 
-Interfaces
-~~~~~~~~~~
-
-The interfaces keep the slack below within their budgets (Timing budgets) in func, as the read-back of the
-r12 views gives it at SS, TT and FF. The block's worst setup is that of ``xb_ready``, which reaches the read
-enable of a payload register file.
+Port slack in func from the read-back of the views, in / out (ps):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - ports
-     - setup in / out, SS (ps)
-     - setup in / out, TT (ps)
-     - setup in / out, FF (ps)
-     - hold in / out, SS, TT, FF (ps)
+     - setup, SS
+     - setup, TT
+     - setup, FF
+     - hold, SS, TT, FF
    * - ``rp_``
-     - 222.6 / 343.3
-     - 320.5 / 407.4
-     - 369.1 / 443.8
-     - 35.5, 19.9, 12.7 / 140.3, 89.0, 59.2
+     - 254.4 / 319.0
+     - 344.5 / 387.4
+     - 387.1 / 425.6
+     - 80.9 / 164.8, 51.1 / 106.9, 31.9 / 74.0
    * - ``xb_``
-     - 32.9 (estimate) / 139.4
-     - 110.8 (estimate) / 217.1
-     - 149.8 (estimate) / 263.0
-     - 33.7, 22.4, 15.7 / 125.9, 81.8, 58.0
+     - 6.8 / 115.3
+     - 90.2 / 175.7
+     - 134.7 / 207.2
+     - 67.3 / 96.4, 43.7 / 66.1, 31.9 / 45.9
    * - ``ptw_``
-     - 104.6 / 183.2
-     - 226.9 / 284.3
-     - 288.0 / 338.1
-     - 50.1, 27.3, 14.0 / 129.3, 81.7, 55.6
+     - 70.7 / 177.9
+     - 171.7 / 252.6
+     - 224.7 / 295.5
+     - 71.7 / 124.9, 45.5 / 79.8, 27.0 / 53.6
    * - ``axi_``
-     - 768.8 / 789.0
-     - 859.8 / 875.2
-     - 905.1 / 925.8
-     - 69.4, 45.0, 31.8 / 123.4, 76.1, 50.5
-   * - ``cfg_phase``, ``cfg_irq``
-     - - / 759.9
-     - - / 855.4
-     - - / 910.3
-     - - / 235.7, 148.8, 100.2
-   * - ``scan_`` (func)
-     - 322.6 / 448.9
-     - 434.4 / 567.7
-     - 494.6 / 637.0
-     - 72.8, 52.7, 38.3 / 146.9, 93.4, 63.4
+     - 610.9 / 641.7
+     - 699.1 / 730.7
+     - 747.4 / 779.9
+     - 101.4 / 120.9, 65.4 / 77.7, 45.5 / 52.2
+   * - ``cfg_``
+     - - / 704.3
+     - - / 768.4
+     - - / 804.2
+     - - / 147.0, - / 94.7, - / 63.8
+   * - ``scan_``
+     - 202.8 / 337.0
+     - 336.6 / 468.5
+     - 409.3 / 544.1
+     - 77.7 / 211.9, 50.6 / 139.4, 36.0 / 96.8
 
-Worst paths
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 74
-
-   * - check
-     - corner
-     - worst path
-   * - setup, func
-     - SS, TT, FF
-     - ``xb_ready`` to the read enable of a payload register file, +32.9, +109.6 and +149.4 ps at
-       sign-off (estimate)
-   * - hold, func
-     - SS, TT
-     - ``u_miss.cam_page[27]`` to ``u_miss.fill_page[26]`` (scan input), +25.2 and +16.3 ps at sign-off
-   * - hold, func
-     - FF
-     - ``u_sb.g_row[30].walk_id_row[0]`` to ``u_sb.g_row[37].walk_id_row[0]`` (scan input), +9.8 ps at
-       sign-off
-   * - hold, shift
-     - SS, TT, FF
-     - ``rp_hdr[108]`` to ``u_ingress.in_hdr[108]``, +24.4, +13.5 and +7.6 ps at sign-off
-   * - setup, shift
-     - SS, TT, FF
-     - ``scan_en`` to a clock gate's test enable in the miss unit, +411.3, +543.3 and +593.9 ps at
-       sign-off
-
-Clock trees
-~~~~~~~~~~~
-
-Skew and insertion delay per domain come from the project's clock check (``make clock-check``, one session
-a mode and corner on the routed layout with its own extraction, SDC derates off). Insertion is the latest
-rising arrival of the clock at a register or macro clock pin; skew is the latest less the earliest. The
-targets are 60 ps of skew and 380 ps of insertion, 450 ps for cfg_clk.
+Skew and insertion from the own clock check (ps):
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - domain
-     - SS, skew and insertion (ps)
-     - TT, skew and insertion (ps)
-     - FF, skew and insertion (ps)
-   * - core_clk, func, 44 macro clock pins included
-     - 30.5 and 317.9
-     - 24.0 and 244.1
-     - 24.8 and 204.0
-   * - cfg_clk, func
-     - 16.2 and 307.7
-     - 13.0 and 230.5
-     - 12.8 and 189.6
-   * - pcie_clk, func
-     - 16.0 and 242.3
-     - 17.2 and 184.2
-     - 20.4 and 154.6
-   * - scan_clk, shift, every register and macro clock pin
-     - 30.5 and 354.0
-     - 27.9 and 270.1
-     - 27.9 and 225.0
+     - SS, skew and insertion
+     - TT, skew and insertion
+     - FF, skew and insertion
+   * - core_clk
+     - 34.6 and 332.1
+     - 28.0 and 253.0
+     - 28.6 and 212.3
+   * - cfg_clk
+     - 24.6 and 322.7
+     - 16.8 and 244.1
+     - 13.3 and 201.2
+   * - pcie_clk
+     - 23.9 and 251.1
+     - 21.2 and 190.2
+     - 22.3 and 158.4
+   * - scan_clk
+     - 34.6 and 354.1
+     - 28.0 and 269.1
+     - 28.6 and 225.4
 
-Area, drop and power
-~~~~~~~~~~~~~~~~~~~~
+The worst setup of every corner ends at the skid entry's clock gate enable, which ``xb_ready`` reaches
+through its kept port buffer (+6.8 ps at SS). Hold buffers are 3.39% of the cell
+area (731.0 of 21,550.6 um2, 9,068 buffers) and SLVT cells 7.4% of 110,558 (cell check). The worst static
+IR drop is 1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 258.7 mW at TT in the sign-off
+workload, 223.8 mW of it in the SRAMs, 10.0 mW in the clock and 3.5 mW leakage, all estimates.
 
-Hold buffers are 2.59% of the cell area, 543.4 of 20,948.2 um2 in 6,603 buffers, and SLVT cells 5.6% of
-105,726 (cell check). The worst static IR drop is 1.34% (9.36 mV), at the parking SRAM
-``u_miss.u_park_high``, counted from the block's M9 pins. The power is 245.7 mW at TT in the sign-off
-workload, the clock draws 10.9 mW of it and leakage is 3.5 mW. The SRAM macros draw 212.0 mW, the sum of
-two parts. Their Liberty views give 134.0 mW, and the limits add 3 mW to each of the 26 macros, 78.0 mW in
-all. Power and IR drop are therefore computed at more than 3 mW for each SRAM, 8.15 mW on average. All
-three are sign-off's figures and estimates, since the SRAM power rests on typical-only Liberty views and
-the limits' 3 mW. The split of the SRAM power by macro below is that of run r10, whose SRAM figures r12
-repeats (212.0 mW).
+1.1 GHz grade of this RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 GHz layout of the current commit (c7866a2) passed the flow and the own checks, and a partial
+sign-off of it (runs/r17_release.rst) passed its slack, electrical and power checks but failed the
+crossings check on one entry of the configuration, so it is not signed off and has no views here. Its
+figures, for comparison:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 18 18 20
+   :widths: 34 22 22 22
 
-   * - SRAM macros (sign-off power report of r10)
-     - count
-     - Liberty, mean each (mW)
-     - with the 3 mW (mW)
-     - total (mW)
-   * - IOTLB tag and data, ``fakeram_256x64``
-     - 8
-     - 3.09
-     - 6.09
-     - 48.7
-   * - payload, ``fakeregfile_128x64``
-     - 16
-     - 6.07
-     - 9.07
-     - 145.1
-   * - parking, ``fakeregfile_64x64``
-     - 2
-     - 6.05
-     - 9.05
-     - 18.1
-   * - all
-     - 26
-     - 134.0 in all
-     - 8.15 on average
-     - 212.0
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func (sign-off, partial)
+     - +54.5 ps
+     - +150.0 ps
+     - +196.1 ps
+   * - hold, func and shift (sign-off, partial)
+     - +32.7 ps
+     - +25.1 ps
+     - +14.8 and +13.8 ps
+   * - core_clk skew and insertion (clock check)
+     - 38.6 and 340.3 ps
+     - 29.0 and 259.2 ps
+     - 28.2 and 214.6 ps
+   * - cfg_clk skew and insertion
+     - 18.8 and 330.7 ps
+     - 13.6 and 252.0 ps
+     - 11.7 and 209.0 ps
+   * - pcie_clk skew and insertion
+     - 19.8 and 228.8 ps
+     - 18.1 and 173.3 ps
+     - 17.6 and 143.0 ps
+   * - scan_clk skew and insertion, shift
+     - 38.6 and 362.1 ps
+     - 29.0 and 275.1 ps
+     - 28.2 and 227.6 ps
+
+Hold buffers are 3.04% of the cell area (7,944 buffers) and SLVT cells 4.1% of 107,991 (cell check).
 
 The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed
 or routed in a top.

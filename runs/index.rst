@@ -168,6 +168,15 @@ and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
      - 0
      - 0
      - 31,890 (sign-off's cell area plus the macros)
+   * - r17 release 1.2 of the 1.2 GHz grade, passed with ``--release``
+     - be90c03
+     - GDS, whole sign-off
+     - +6.8 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0
+     - 32,131 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -193,3 +202,4 @@ Records
    r14_s4_miss_match
    r15_g12_signoff
    r16_g11_record
+   r17_release
