@@ -126,12 +126,13 @@ been balanced for the ICGx8DC that the tree builder chose, and the smaller gate 
 to the latest arrival of every domain. Commit 2f5c380 sets the gate before the tree and keeps it, so that
 the tree is balanced through it. On that layout of the 1.2 GHz grade the clock check passed at every
 corner, with ``scan_clk`` insertion 365.4 ps and skew 42.4 ps at SS, core_clk 344.0 and 40.1 ps, and the
-flow's func setup read +27.3 ps at SS. That layout is the one that the release run signs off.
+flow's func setup read +27.3 ps at SS. The release run r17 signs off a later layout, which also keeps the
+port buffers.
 
 The hold guard's largest difference is a single end: the 99th percentile stayed under 3 ps, as on the
 other layouts measured (+8.34, +5.02 and +4.80 ps at most on r14 t3, r14 t5 and r16). Sign-off's worst hold
-on this layout was +12.3 ps at FF, so no end was missed. On the layout of commit 2f5c380 the largest difference was +5.35 ps, under the guard, which stays at
-9 ps. The measurement runs again in the release run.
+on this layout was +12.3 ps at FF, so no end was missed. On the layout of commit 2f5c380 the largest difference was +5.35 ps. The guard became 11 ps with commit
+e1abab3, and the release run r17 measured +4.62 ps.
 
 The worst func setup at every corner ends at the enable of the skid entry's clock gate, which ``xb_ready``
 reaches through two cells, with the gate's clock ahead of the registers'. The payload read enables, which
