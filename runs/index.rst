@@ -177,6 +177,15 @@ and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
      - 0
      - 0
      - 32,131 (sign-off's cell area plus the macros)
+   * - r18 whole sign-off of the 1.1 GHz grade on the current RTL, recorded
+     - 62d854f
+     - GDS, whole sign-off
+     - +54.5 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 31,843 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -203,3 +212,4 @@ Records
    r15_g12_signoff
    r16_g11_record
    r17_release
+   r18_g11_signoff
