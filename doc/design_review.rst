@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, in three independent readings: ordinary
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
-PM-3, and bench runs after RTL freeze found BR-1 and BR-2. The fixes are in the plan and the interface
-specification, and those of BR-1 and BR-2 in the RTL.
+PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The fixes are in the plan and the interface
+specification, and those of BR-1 and BR-2 in the RTL. BR-3 is a race of the locked bench.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
 sign-off run r15 of the 1.2 GHz grade (commit c8616e8, 64 scoreboard entries), which passed and in which
@@ -236,6 +236,26 @@ reset-check``.
        (``+seed=``) 1 to 20 at both periods
      - pass on the new RTL (run r14); on the RTL of commit b4a9e19 the run failed at 833.3 ps with seed 1,
        and with 5 of seeds 1 to 20 at 833.3 ps and 6 of them at 909.1 ps
+   * - BR-3
+     - With stimulus seeds other than its own, the locked bench's ``+test=resets`` and
+       ``+test=reset_random`` fail in about 4% of runs, on the RTL of release 1.1 as well. Three races of the
+       bench, each traced to a TLP: the last phase of ``resets`` reprograms slots while TLPs queued across
+       the resets still arrive, and judges each at ``rp_`` rather than at the slot lookup (Interface,
+       Requests that meet, lets a write apply from its B response); a write header taken at the first
+       ``pcie_clk`` edge after ``pcie_rst_n`` falls is not marked optional, although the reset cuts it
+       (Interface, Resets, lets a transfer count until the fourth edge); and ``reset_random`` purges a read
+       that the reset did not cut while its walk is still out.
+     - low
+     - None in the RTL, which behaves as the interface specification says in every traced case; the bench
+       is locked. With the three races closed in a scratch copy of the bench, never committed, the current
+       RTL passed both runs with seeds 1 to 200 at both periods (800 of 800).
+     - ``make bench-seeds`` (every run with seeds 1 to 40 at the grade's period, in ``make ci`` for both
+       grades), whose failures must be exactly the misses of tests/cases/bench_seed_misses.txt, and its bad
+       case ``make bench-seeds-case``
+     - open as a bench miss: seeds 1 to 200 failed ``resets`` with seeds 11, 24, 102, 133, 136, 140, 145,
+       169, 174 and 177 and ``reset_random`` with seed 70 at 909.09 ps, and ``resets`` with seeds 2, 57,
+       69, 104 and 117 at 833.3 ps; the other 13 runs passed every seed. The release 1.1 RTL also stopped
+       once on the miss unit's assertion (``resets`` seed 146), which BR-2 mends.
 
 Speed grade review
 ------------------

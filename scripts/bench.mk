@@ -52,3 +52,29 @@ bench-random-case: $(BENCH_BUILD)/random_case/obj/Vp2p_tb
 		|| { echo "FAIL bench case: idle_replay did not fail, see $(BENCH_BUILD)/random_case.log"; exit 1; }
 	@echo "bad case shown: $$(grep -m1 '^FAIL idle_replay' $(BENCH_BUILD)/random_case.log)"
 	@grep '^bench:' $(BENCH_BUILD)/random_case.log
+
+# stimulus seeds
+# Every run of the list with bench seeds 1 to 40. The failing runs must be exactly the misses listed for the
+# grade's period, each a race of the locked bench.
+BENCH_SWEEP_SEEDS ?= $(shell seq 1 40)
+BENCH_SEED_MISSES ?= tests/cases/bench_seed_misses.txt
+
+.PHONY: bench-seeds bench-seeds-case
+
+bench-seeds: $(BENCH_BUILD)/random/obj/Vp2p_tb
+	bash scripts/bench_seeds.sh $(BENCH_BUILD)/seeds_$(GRADE) "$(BENCH_SWEEP_SEEDS)" $< +verilator+rand+reset+2 \
+		$(BENCH_PERIOD)
+	python3 scripts/bench_seed_misses.py $(BENCH_BUILD)/seeds_$(GRADE)/summary.txt $(BENCH_SEED_MISSES) \
+		$(CORE_PERIOD_PS)
+
+# The case copy with seeds 1 to 3 must fail the comparison, with idle_replay among the unlisted failures.
+bench-seeds-case: $(BENCH_BUILD)/random_case/obj/Vp2p_tb
+	bash scripts/bench_seeds.sh $(BENCH_BUILD)/seeds_case_$(GRADE) "1 2 3" $< +verilator+rand+reset+2 \
+		$(BENCH_PERIOD) > $(BENCH_BUILD)/seeds_case_$(GRADE).log 2>&1
+	@if python3 scripts/bench_seed_misses.py $(BENCH_BUILD)/seeds_case_$(GRADE)/summary.txt $(BENCH_SEED_MISSES) \
+		$(CORE_PERIOD_PS) >> $(BENCH_BUILD)/seeds_case_$(GRADE).log 2>&1; then \
+		echo "FAIL bench seeds case: the case copy matched the listed misses, see $(BENCH_BUILD)/seeds_case_$(GRADE).log"; \
+		exit 1; fi
+	@grep -q '^FAIL bench seeds: idle_replay seed' $(BENCH_BUILD)/seeds_case_$(GRADE).log \
+		|| { echo "FAIL bench seeds case: idle_replay is not among the unlisted failures"; exit 1; }
+	@echo "bad case shown: $$(grep -m1 '^FAIL bench seeds: idle_replay seed' $(BENCH_BUILD)/seeds_case_$(GRADE).log | cut -c1-120)"
