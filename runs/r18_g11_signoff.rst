@@ -145,7 +145,7 @@ failing (excerpt)::
     PASS router: 0 violations
     PASS clock func slow core_clk insertion: 340.3 ps at u_sb.g_row[30].header_row[85]$_DFF_P_/CLK (limit 380 ps, 28325 sinks, 44 of them macro pins)
     PASS clock func slow core_clk skew: 38.6 ps from 301.7 ps at scan_lockup_14/CLK (limit 60 ps)
-    PASS clock shift slow scan_clk insertion: 362.1 ps at u_sb.g_row[30].header_row[85]$_DFF_P_/CLK (limit 380 ps, 36285 sinks, 44 of them macro pins)
+    PASS clock shift slow scan_clk insertion: 362.1 ps at u_sb.g_row[30].header_row[85]$_DFF_P_/CLK (limit 380 ps, 36941 sinks, 44 of them macro pins)
     utilization of the L: 65.4% (30774 um2 of cells and macros in 47085 um2)
 
 The hold guard measure on this layout::
