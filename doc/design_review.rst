@@ -7,10 +7,10 @@ review, and a second review of the plan gave the cases R2-1 to R2-5. The pipelin
 PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The fixes are in the plan and the interface
 specification, and those of BR-1 and BR-2 in the RTL. BR-3 is a race of the locked bench.
 
-The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off run r15 of the 1.2 GHz grade (commit c8616e8, 64 scoreboard entries), which passed and in which
-every bench run passes at 833.3 ps; the bench of r16 passed every run at 909.09 ps on the same RTL, and r12
-and r10 gave the same on the RTL before this release. The Murphi models and their variants pass as the protocol
+The status is taken from what has been run. Bench runs, coverage and mutants are those of the release
+runs r19 and r20 of commit ea5aedb (64 scoreboard entries), which passed and in which every bench run
+passes at 909.09 and 833.3 ps; r15, r17 and r18 gave the same on the same RTL, and r12 and r10 on the RTL
+before this release. The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.
@@ -284,16 +284,16 @@ grade (runs/r14_g12_trial.rst) and r15 its whole sign-off (runs/r15_g12_signoff.
        Reads wait for an empty skid (commit 27484ae). The port register's gate is held at ICGx5.
      - the locked bench's crossbar, which drops ``xb_ready`` at random, at 833.3 ps in every sign-off;
        ``make latency``; the port to gate enable path in r14
-     - pass: bench 17 of 17 at 833.3 ps in r15 and r17 and at 909.09 ps in r16; ``make latency`` 9 cycles
+     - pass: bench 17 of 17 at 833.3 ps in r15, r17 and r20 and at 909.09 ps in r16, r18 and r19; ``make latency`` 9 cycles
        at both periods; port to gate enable +25.9 ps at SS in the flow (r14), and the skid gate's enable,
-       the worst setup of r15 and r17, +21.0 and +6.8 ps at sign-off
+       the worst setup of r15, r17 and r20, +21.0, +6.8 and +6.8 ps at sign-off
    * - SG-2
      - 3% of 833.3 ps is 24.999 ps, under the locked 25 ps, and 3% of 1666.6 ps under 50 ps.
      - high
      - The constraints write the period rounded down and each setup uncertainty rounded up to 0.1 ps:
        25.0 and 50.0 ps at 1.2 GHz, 27.3 and 54.6 ps at 1.1 GHz.
      - sign-off's sdc check in both modes at every corner of the 1.2 GHz configuration
-     - pass: sdc 24 of 24 items in r15 and r17
+     - pass: sdc 24 of 24 items in r15, r17 and r20, and in r18 and r19 for the 1.1 GHz configuration
    * - SG-3
      - The shift constraints, the flow's shift sessions and the own checks keep 909.09 ps.
      - high
@@ -302,7 +302,7 @@ grade (runs/r14_g12_trial.rst) and r15 its whole sign-off (runs/r15_g12_signoff.
        the clock check and the bench verdicts print the period they ran at and fail on another.
      - sign-off's sdc and constrained checks in shift for the 1.2 GHz configuration; ``make reset-check``
        with the other grade's period, which must fail
-     - pass: sdc and constrained in r15 and r17 (24 and 19 items); the reset check at 909.09 ps fails the 1.2 GHz
+     - pass: sdc and constrained in r15, r17 and r20 (24 and 19 items), and in r18 and r19 at 909.09 ps; the reset check at 909.09 ps fails the 1.2 GHz
        grade as it must
    * - SG-4
      - The released layout, repaired to about +10 ps at 909 ps, misstates the classes at 833.3 ps.

@@ -330,16 +330,17 @@ less the capture clock's latency, plus the register's setup time, at the worst e
 Hand-off note
 -------------
 
-The views of the 1.2 GHz grade are built by ``make handoff GRADE=helmsley_p2p_g12`` from its released
-layout, which the release run r17 signed off, and ``make check-handoff`` reads them back. The layout that
-the current commit builds for that grade is byte-identical to r17's, and the views below were built and
-read back from it. Each figure names its source: sign-off's report of r17, the project's own checks that
-followed it on the same layout, or the read-back of the views. A figure marked as an estimate rests on the
-SRAM macros' timing or power views, which exist at the typical corner only and take a 10% derate at every
-corner. The 1.1 GHz grade of this RTL has no released layout; its figures close this section.
+The views of each grade are built by ``make handoff GRADE=...`` from the layout that its release run at
+commit ea5aedb signed off (r19 for 1.1 GHz, r20 for 1.2 GHz), and ``make check-handoff`` reads them back.
+Each figure names its source: sign-off's report, the project's own checks that followed it on the same
+layout, or the read-back of the views. A figure marked as an estimate rests on the SRAM macros' timing or
+power views, which exist at the typical corner only and take a 10% derate at every corner.
 
-1.2 GHz grade, run r17
-~~~~~~~~~~~~~~~~~~~~~~
+1.2 GHz grade, runs r17 and r20
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is r17's, which the release run r20 rebuilt byte for byte and signed off again with the same
+figures.
 
 The read-back passed every check, and its three bad views failed as they must. The views read the flow's
 final slack to 0.01 ps in every mode and corner, since both now time the final DEF and its extraction in
@@ -520,48 +521,129 @@ area (731.0 of 21,550.6 um2, 9,068 buffers) and SLVT cells 7.4% of 110,558 (cell
 IR drop is 1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 258.7 mW at TT in the sign-off
 workload, 223.8 mW of it in the SRAMs, 10.0 mW in the clock and 3.5 mW leakage, all estimates.
 
-1.1 GHz grade of this RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~
+1.1 GHz grade, runs r18 and r19
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.1 GHz layout of the current commit (c7866a2) passed the flow and the own checks, and a partial
-sign-off of it (runs/r17_release.rst) passed its slack, electrical and power checks but failed the
-crossings check on one entry of the configuration, so it is not signed off and has no views here. Its
-figures, for comparison:
+The layout is r18's, which the release run r19 rebuilt byte for byte. The views were built in the release
+run's clone and read back there: every check passed, and its three bad views failed as they must. The views read the flow's final slack to 0.01 ps in every mode and corner,
+and sign-off's as well:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 20 40 40
 
-   * - figure
-     - SS
-     - TT
-     - FF
-   * - setup, func (sign-off, partial)
-     - +54.5 ps
-     - +150.0 ps
-     - +196.1 ps
-   * - hold, func and shift (sign-off, partial)
-     - +32.7 ps
-     - +25.1 ps
-     - +14.8 and +13.8 ps
-   * - core_clk skew and insertion (clock check)
-     - 38.6 and 340.3 ps
-     - 29.0 and 259.2 ps
-     - 28.2 and 214.6 ps
-   * - cfg_clk skew and insertion
-     - 18.8 and 330.7 ps
-     - 13.6 and 252.0 ps
-     - 11.7 and 209.0 ps
-   * - pcie_clk skew and insertion
-     - 19.8 and 228.8 ps
-     - 18.1 and 173.3 ps
-     - 17.6 and 143.0 ps
-   * - scan_clk skew and insertion, shift
-     - 38.6 and 362.1 ps
-     - 29.0 and 275.1 ps
-     - 28.2 and 227.6 ps
+   * - mode, corner
+     - setup: flow, views, sign-off (ps)
+     - hold: flow, views, sign-off (ps)
+   * - func, SS
+     - 54.53, 54.53, +54.53
+     - 32.70, 32.70, +32.71
+   * - func, TT
+     - 150.02, 150.02, +150.02
+     - 25.11, 25.11, +25.11
+   * - func, FF
+     - 196.06, 196.06, +196.06
+     - 14.75, 14.75, +14.75
+   * - shift, SS
+     - 194.97, 194.97, +194.97
+     - 32.70, 32.70, +32.71
+   * - shift, TT
+     - 418.91, 418.91, +418.91
+     - 25.11, 25.11, +25.11
+   * - shift, FF
+     - 540.87, 540.87, +540.87
+     - 13.82, 13.82, +13.82
 
-Hold buffers are 3.04% of the cell area (7,944 buffers) and SLVT cells 4.1% of 107,991 (cell check).
+Worst paths at sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - worst path, SS, TT and FF (ps)
+   * - setup, func
+     - +54.5: ``u_iotlb.pa_page[28]$_DFF_P_/QN to u_acl.s5_win_match[4]$_DFF_P_/D``; +150.0, +196.1: ``xb_ready to u_egress.u_x_gate.u_icg/ENA``
+   * - hold, func
+     - +32.7, +25.1: ``u_miss.cam_page[40]$_DFF_P_/QN to u_miss.g_walk[61].key_row[14]$_DFF_P_/SI``; +14.8: ``u_sb.g_row[63].header_row[67]$_DFF_P_/QN to u_sb.g_row[8].header_row[32]$_DFF_P_/SI``
+   * - setup, shift
+     - +195.0, +418.9: ``scan_en to u_payload.g_link[220].u_next_gate.u_icg/SE``; +540.9: ``scan_en to u_sb.g_row[15].u_verdict_gate.u_icg/SE``
+   * - hold, shift
+     - +32.7, +25.1: as in func; +13.8: ``rp_hdr[39] to u_ingress.in_hdr[39]$_DFF_P_/D``
+
+Port slack in func from the read-back of the views, in / out (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - ports
+     - setup, SS
+     - setup, TT
+     - setup, FF
+     - hold, SS, TT, FF
+   * - ``rp_``
+     - 296.8 / 312.0
+     - 373.3 / 383.3
+     - 408.7 / 423.3
+     - 63.8 / 172.4, 35.1 / 111.5, 21.0 / 76.6
+   * - ``xb_``
+     - 65.1 / 142.8
+     - 150.0 / 224.2
+     - 196.1 / 269.4
+     - 57.2 / 126.7, 33.9 / 81.0, 22.6 / 54.6
+   * - ``ptw_``
+     - 103.0 / 139.3
+     - 220.2 / 259.6
+     - 285.2 / 323.6
+     - 50.3 / 162.4, 29.6 / 105.2, 17.6 / 70.2
+   * - ``axi_``
+     - 749.7 / 731.3
+     - 847.0 / 836.3
+     - 894.2 / 896.6
+     - 95.4 / 129.5, 61.8 / 82.7, 43.7 / 56.4
+   * - ``cfg_``
+     - - / 864.4
+     - - / 921.7
+     - - / 954.6
+     - - / 133.1, - / 85.6, - / 58.9
+   * - ``scan_``
+     - 301.1 / 465.5
+     - 416.2 / 577.5
+     - 480.1 / 639.5
+     - 65.9 / 180.8, 39.5 / 119.8, 23.5 / 83.7
+
+Skew and insertion from the own clock check (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - domain
+     - SS, skew and insertion
+     - TT, skew and insertion
+     - FF, skew and insertion
+   * - core_clk
+     - 38.6 and 340.3
+     - 29.0 and 259.2
+     - 28.2 and 214.6
+   * - cfg_clk
+     - 18.8 and 330.7
+     - 13.6 and 252.0
+     - 11.7 and 209.0
+   * - pcie_clk
+     - 19.8 and 228.8
+     - 18.1 and 173.3
+     - 17.6 and 143.0
+   * - scan_clk
+     - 38.6 and 362.1
+     - 29.0 and 275.1
+     - 28.2 and 227.6
+
+Hold buffers are 3.04% of the cell area (645.5 of 21,262.5 um2, 7,944 buffers) and SLVT cells 4.1% of
+107,991 (cell check). The worst static IR drop is 1.34% (9.36 mV) at ``u_miss.u_park_high``, and the power
+is 244.4 mW at TT in the sign-off workload, 212.0 mW of it in the SRAMs, 9.3 mW in the clock and 3.5 mW
+leakage, all estimates.
 
 The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed
 or routed in a top.

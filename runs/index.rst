@@ -186,6 +186,24 @@ and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
      - 0
      - 0
      - 31,843 (sign-off's cell area plus the macros)
+   * - r19 release 1.2 of the 1.1 GHz grade, passed with ``--release``
+     - ea5aedb
+     - GDS, whole sign-off
+     - +54.5 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0
+     - 31,843 (sign-off's cell area plus the macros)
+   * - r20 release 1.2 of the 1.2 GHz grade, passed with ``--release``
+     - ea5aedb
+     - GDS, whole sign-off
+     - +6.8 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0
+     - 32,131 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -213,3 +231,4 @@ Records
    r16_g11_record
    r17_release
    r18_g11_signoff
+   r19_release
