@@ -90,6 +90,8 @@ Hand-off views
 --------------
 
 ``make check-handoff`` (with ``GRADE=helmsley_p2p_g12`` for r20) built the views in each release clone and
-read them back. For r19 every check passed and the three bad views failed; the netlist, LEF, Liberty and SDC
-files are byte for byte those built from r18's layout, the SPEF differs only in its date line and the GDS
-only in the time stamps of its library and structure records.
+read them back. In both every check passed and the three bad views failed, and the views read the flow's
+final slack to 0.01 ps in every mode and corner. The netlist, LEF, Liberty and SDC files are byte for byte
+those built from r18's and r17's layouts in the working build, and their read-back printed the same port
+slacks. For r19, the SPEF differs from the working build's only in its date line and the GDS only in the
+time stamps of its library and structure records.
