@@ -157,8 +157,9 @@ The hold guard measure on this layout::
 
 Its maximum stays under the 11 ps guard, but its 99th percentile, +7.16 ps over both modes, is more than
 twice the 3.3 ps of the layouts measured before: on this layout the flow reads hold kinder than sign-off by
-several ps at many ends, not at one. Those ends are the input port registers: the 89 func and 480 shift
-ends of ``u_ingress.in_data``, ``in_hdr`` and ``u_miss.rsp_q`` among the 6,000 read up to +8.59 ps (99th
+several ps at many ends, not at one. Those ends are the registers that input ports feed directly: the
+89 func and 480 shift ends of ``u_ingress`` (``in_data``, ``in_hdr``, ``in_valid``, ``rp_ready``) and
+``u_miss`` (``rsp_q``, ``read_onehot``, ``ptw_req_valid``) among the 6,000 read up to +8.59 ps (99th
 percentile +8.4 ps), while the other ends keep a 99th percentile of +2.8 ps and at most +5.54 ps. At 1.1
 GHz the flow keeps no port buffer on these inputs. Sign-off's hold at FF still passed (+14.8 and +13.8 ps);
 why the two timers differ on the port paths was not traced.
