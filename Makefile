@@ -22,18 +22,19 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 # The bench with coverage and mutants, the unit benches, the bench from an unknown and from random starts
 # and with stimulus seeds 1 to 40 (each with its bad case), the hit latency (and its bad case), the flow to GDS, equivalence of the final
 # netlist to the RTL (and its bad case), the floorplan and scan targets, router violations and slack, the final
-# report's clock edge, SRAM hold and annotation bad cases, and the early constraint check. Each step stops the
+# report's clock edge, SRAM hold and annotation bad cases, the spare cells at every stage (and their bad case), and
+# the early constraint check. Each step stops the
 # run on a failure.
 # The 1.2 GHz grade follows with its own lock, design and bench checks, its seed sweep, its flow to GDS, router and slack gate
-# and equivalence; coverage and mutants stay with the default grade, whose RTL and bench are the same.
+# equivalence and spare cells; coverage and mutants stay with the default grade, whose RTL and bench are the same.
 ci: grade-design function unit bench-unknown bench-random bench-random-case bench-seeds bench-seeds-case latency \
-	latency-case gds equiv equiv-case check-floorplan check-route check-final-cases early
+	latency-case gds equiv equiv-case check-floorplan check-route check-final-cases spare-check early
 	$(MAKE) GRADE=helmsley_p2p_g12 grade-ci
-	@echo "ci: grade-design, function, unit, bench-unknown, bench-random, bench-random-case, bench-seeds, bench-seeds-case, latency, latency-case, gds, equiv, equiv-case, check-floorplan, check-route, check-final-cases, early and the 1.2 GHz grade's bench, bench-seeds, gds, equiv and check-route passed"
+	@echo "ci: grade-design, function, unit, bench-unknown, bench-random, bench-random-case, bench-seeds, bench-seeds-case, latency, latency-case, gds, equiv, equiv-case, check-floorplan, check-route, check-final-cases, spare-check, early and the 1.2 GHz grade's bench, bench-seeds, gds, equiv, check-route and spare-check passed"
 
 # the second grade's checks of every landing, run with GRADE set
-grade-ci: bench bench-seeds gds equiv check-route
-	@echo "grade-ci $(GRADE): bench, bench-seeds, gds, equiv and check-route passed at $(CORE_PERIOD_PS) ps"
+grade-ci: bench bench-seeds gds equiv check-route spare-check
+	@echo "grade-ci $(GRADE): bench, bench-seeds, gds, equiv, check-route and spare-check passed at $(CORE_PERIOD_PS) ps"
 
 # the 1.2 GHz grade's design description is design.json at its period, and must be rebuilt after a change there
 grade-design:

@@ -1,4 +1,4 @@
-set input_db 8_scan_stitch
+set input_db 8_spares
 source [file join [file dirname [info script]] load.tcl]
 
 estimate_parasitics -placement

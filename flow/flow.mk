@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/case_trees.tcl $(PNR_FILES) $(FLOW_SDC)
 FLOW_ENV = CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth.v FLOW_SDC=$(FLOW_SDC) FLOW_OUTLINE='$(OUTLINE)'
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 9_detail_place
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_grid 6_scan_swap 7_global_place 8_scan_stitch 8_spares 9_detail_place
 
 .PHONY: synth floorplan place check-floorplan FORCE
 
@@ -50,12 +50,20 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1)
 endef
 
 $(eval $(call stage_rules,1_floorplan,$(FLOW_BUILD)/synth.v,$(FLOW_BUILD)/synth.v))
-$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call stage_rules,$(word $(index),$(STAGES)),$(FLOW_BUILD)/$(word $(shell expr $(index) - 1),$(STAGES)).odb,$(FLOW_BUILD)/stamps/$(word $(shell expr $(index) - 1),$(STAGES)))))
+$(foreach index,2 3 4 5 6 7 8 9 10,$(eval $(call stage_rules,$(word $(index),$(STAGES)),$(FLOW_BUILD)/$(word $(shell expr $(index) - 1),$(STAGES)).odb,$(FLOW_BUILD)/stamps/$(word $(shell expr $(index) - 1),$(STAGES)))))
 
 # picture and checks
 $(FLOW_BUILD)/placement.png: $(FLOW_BUILD)/9_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/9_detail_place.def PICTURE_PNG=$@ PICTURE_GRID=false PICTURE_WIDTH=1200 \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+
+# the placed design with the spare groups marked, one colour for the coarse grid and one for each dense region
+$(FLOW_BUILD)/spares.png: $(FLOW_BUILD)/9_detail_place.odb flow/trial_picture.tcl
+	awk '$$1 == "group" { region[$$2] = $$5 } $$1 == "cell" { cell[$$2] = $$7 } \
+		END { split("core u_csr u_acl u_acl+u_csr", order, " "); for (i in order) colour[order[i]] = i - 1; \
+		for (name in cell) print name, colour[region[cell[name]]] }' $(FLOW_BUILD)/spares.txt > $(FLOW_BUILD)/spare_marks.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/9_detail_place.def PICTURE_MARKS=$(FLOW_BUILD)/spare_marks.txt \
+		PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(OPENROAD) -exit -no_init flow/trial_picture.tcl > $(FLOW_BUILD)/logs/spare_picture.log 2>&1
 
 # The check must pass on the placed design and refuse the bad settings kept in tests/cases.
 check-floorplan: $(FLOW_BUILD)/9_detail_place.odb

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_pins.tcl]
 # steps that need the layout tool's own options
 source $::env(FLOW_HOOKS)
 set build $::env(FLOW_BUILD)
@@ -157,8 +158,13 @@ proc check_clock_edges {name {sdc ""}} {
     report_worst_slack -max > /dev/null
 
     set registers 0
+    set spares 0
     set missing {}
     foreach pin [all_registers -clock_pins] {
+        if {[spare_clock_pin $pin]} {
+            incr spares
+            continue
+        }
         incr registers
         set rising {}
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -181,7 +187,7 @@ proc check_clock_edges {name {sdc ""}} {
     if {!$registers} { error "clock edges $name: no register clock pins" }
     dict for {mode clocks} $mode_clocks {
         set count [expr {[dict exists $missing $mode] ? [llength [dict get $missing $mode]] : 0}]
-        puts "clock edges $name $mode: [expr {$registers - $count}] of $registers register clock pins see a rising edge"
+        puts "clock edges $name $mode: [expr {$registers - $count}] of $registers register clock pins see a rising edge, $spares spare flip-flops with tied clocks left out"
     }
     if {[dict size $missing]} {
         dict for {mode pins} $missing {

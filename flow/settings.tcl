@@ -70,6 +70,21 @@ set scan_exclude {*sync_stage1*}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# spare cells
+# Groups of 21 cells on a grid over the rows of the L, with the pitch halved over the tiles that hold at least
+# spare_dense_share percent of the cells of the CSR unit or of the access check. A group takes three rows, one
+# line of spare_rows each, and its tie cell ties every input low.
+set spare_pitch 25.0
+set spare_dense_units {u_csr u_acl}
+set spare_dense_share 15
+set spare_masters {
+    dff SDFHx1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R
+    oa22 OA22x2_ASAP7_75t_R xor2 XOR2x2_ASAP7_75t_R inv INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    tie TIELOx1_ASAP7_75t_R
+}
+set spare_rows {{dff dff inv inv tie} {nand2 nand2 nand2 nand2 nor2 nor2 nor2 nor2 buf buf} {ao22 ao22 oa22 oa22 xor2 xor2}}
+set spare_prefix spare_
+
 # placement
 set place_density 0.70
 # buffer of every data port, and the inputs that the func constraints hold by case analysis

@@ -134,15 +134,20 @@ if {!$placement_blocked} { lappend faults "no placement blockage over the notch"
 verdict keep_outs $faults
 
 # utilization of the L
+# Spare cells count, since they hold their sites.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER}} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
 set l_core [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $half_width) * ($core_top - $half_height)}]
 set measured [expr {100.0 * $cell_area / $l_core}]
-puts [format "utilization of the L: %.1f%% (%.0f um2 of cells and macros in %.0f um2)" $measured $cell_area $l_core]
+puts [format "utilization of the L: %.1f%% (%.0f um2 of cells, spares and macros in %.0f um2; spares %.1f um2, %.2f%% of the L)" \
+    $measured $cell_area $l_core $spare_area [expr {100.0 * $spare_area / $l_core}]]
 verdict utilization [expr {abs($measured - $utilization) <= 5.0 ? {} : [list [format "%.1f%% against %s%%" $measured $utilization]]}]
 
 # pin sides
@@ -310,10 +315,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$object findITerm QN] getNet]
     }
 }
+# Spare flip-flops stand on no chain, with scan input, scan enable and clock tied low by their group's tie cell.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spares
+        if {[info exists seen([$inst getName])]} { lappend faults "spare [$inst getName] is in chain $seen([$inst getName])" }
+        foreach pin {SI SE CLK} {
+            if {![tied_low [$inst findITerm $pin]]} { lappend faults "spare [$inst getName] has $pin not tied low" }
+        }
+    } elseif {[string match SDFH* $master]} {
         incr registers
         if {![info exists seen([$inst getName])]} { lappend faults "[$inst getName] is in no chain" }
     } elseif {[string match DFF* $master]} {
@@ -322,7 +343,7 @@ foreach inst [$block getInsts] {
         if {!$excluded} { lappend faults "[$inst getName] is no scan register" }
     }
 }
-puts "scan: $complete of $scan_chains chains complete, $chained of $registers scan registers chained"
+puts "scan: $complete of $scan_chains chains complete, $chained of $registers scan registers chained, $spares spare flip-flops on no chain"
 if {$complete != $scan_chains} { lappend faults "$complete complete chains" }
 verdict scan_chains $faults
 

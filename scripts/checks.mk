@@ -11,9 +11,9 @@ CELL_DEF ?= $(LAYOUT_DEF)
 CLOCK_SPEF ?=
 CELL_HOLD_REPAIRED ?=
 
-.PHONY: own-checks scan-shift reset-check clock-check cell-check
+.PHONY: own-checks scan-shift reset-check clock-check cell-check spare-check
 
-own-checks: scan-shift reset-check clock-check cell-check
+own-checks: scan-shift reset-check clock-check cell-check spare-check
 
 # Each target runs its check on the design and then on the bad input kept in tests/cases, which must fail with
 # the line named here. A check that can't run, or a bad input that passes, fails the target.
@@ -96,13 +96,37 @@ clock-check: $(foreach run,$(CLOCK_RUNS),$(CHECK_BUILD)/clock/$(run).log) $(CHEC
 # The bad input swaps every cell to SLVT and adds hold buffers for a tenth of the area.
 cell-check: $(FLOW_BUILD)/9_detail_place.odb
 	@mkdir -p $(CHECK_BUILD)/cells
-	-CELL_DEF=$(CELL_DEF) CELL_HOLD_REPAIRED=$(CELL_HOLD_REPAIRED) \
+	-CELL_DEF=$(CELL_DEF) CELL_SPARES=$(SPARE_INVENTORY) CELL_HOLD_REPAIRED=$(CELL_HOLD_REPAIRED) \
 		$(OPENROAD) -exit -no_init scripts/cell_check.tcl > $(CHECK_BUILD)/cells/cells.log 2>&1; \
 		echo "exit $$?" >> $(CHECK_BUILD)/cells/cells.log
-	-CELL_DEF=$(CELL_DEF) CELL_CASE=tests/cases/cells_bad_mix.tcl \
+	-CELL_DEF=$(CELL_DEF) CELL_SPARES=$(SPARE_INVENTORY) CELL_CASE=tests/cases/cells_bad_mix.tcl \
 		$(OPENROAD) -exit -no_init scripts/cell_check.tcl > $(CHECK_BUILD)/cells/case.log 2>&1
 	@echo "cell mix of $(CELL_DEF), no constraints read, no core period"
 	@grep '^PASS\|^FAIL' $(CHECK_BUILD)/cells/cells.log || true
 	$(call expect_failure,$(CHECK_BUILD)/cells/case.log,^FAIL cells slvt_share:)
 	$(call expect_failure,$(CHECK_BUILD)/cells/case.log,^FAIL cells hold_buffer_area: [0-9])
 	@grep -q '^exit 0$$' $(CHECK_BUILD)/cells/cells.log || { echo "FAIL cell_check: see $(CHECK_BUILD)/cells/cells.log"; exit 1; }
+
+# spare cells at every stage
+# Each layout saved from the spare stage on keeps every spare at its master, site and orientation, fixed. The bad
+# input resizes one spare flip-flop on the final layout.
+SPARE_INVENTORY = $(FLOW_BUILD)/spares.txt
+SPARE_DEFS = $(foreach stage,8_spares 9_detail_place 10_cts_tree 10_cts_func 10_cts 11_global_route_shift 11_global_route \
+	12_detail_route_wires 12_detail_route 13_final,$(FLOW_BUILD)/$(stage).def) $(FLOW_BUILD)/final/final.def
+
+spare-check: $(FLOW_BUILD)/13_final.odb
+	@mkdir -p $(CHECK_BUILD)/spares
+	@rm -f $(CHECK_BUILD)/spares/*.log
+	@for def in $(SPARE_DEFS); do \
+		log=$(CHECK_BUILD)/spares/$$(basename $$def .def).log; \
+		CELL_DEF=$$def CELL_SPARES=$(SPARE_INVENTORY) CELL_SPARES_ONLY=1 \
+			$(OPENROAD) -exit -no_init scripts/cell_check.tcl > $$log 2>&1; echo "exit $$?" >> $$log; \
+		echo "$$(basename $$def): $$(grep -m1 '^PASS cells spares\|^FAIL cells spares' $$log || echo 'no verdict')"; \
+	done
+	-CELL_DEF=$(FLOW_BUILD)/final/final.def CELL_SPARES=$(SPARE_INVENTORY) CELL_SPARES_ONLY=1 CELL_CASE=tests/cases/spare_resized.tcl \
+		$(OPENROAD) -exit -no_init scripts/cell_check.tcl > $(CHECK_BUILD)/spares/case.log 2>&1
+	$(call expect_failure,$(CHECK_BUILD)/spares/case.log,^FAIL cells spares: spare_0_dff_0 is SDFHx2_ASAP7_75t_R)
+	@for def in $(SPARE_DEFS); do \
+		log=$(CHECK_BUILD)/spares/$$(basename $$def .def).log; \
+		grep -q '^PASS cells spares' $$log && grep -q '^exit 0$$' $$log || { echo "FAIL spare_check: see $$log"; exit 1; }; \
+	done

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow spare_pins.tcl]
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set label "$mode $corner"
@@ -146,15 +147,20 @@ foreach clock [dict get $claim_order $mode] {
 
 # unclocked registers
 set unclocked {}
+set spares 0
 foreach pin [concat [all_registers -clock_pins] $macro_clock_pins] {
     set name [get_full_name $pin]
+    if {[spare_clock_pin $pin]} {
+        incr spares
+        continue
+    }
     if {![info exists gate_pin($name)] && ![info exists claimed($name)]} { lappend unclocked $name }
 }
 set unclocked [lsort -unique $unclocked]
 if {[llength $unclocked]} {
     verdict 0 clocked "[llength $unclocked] sinks have no clock of $mode: [join [lrange $unclocked 0 4] {, }]"
 } else {
-    verdict 1 clocked "every one of [array size claimed] sinks has a clock of $mode"
+    verdict 1 clocked "every one of [array size claimed] sinks has a clock of $mode, $spares spare flip-flops with tied clocks left out"
 }
 
 # arrivals

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow handoff_corners.tcl]
+source [file join [file dirname [info script]] .. flow spare_pins.tcl]
 set handoff $::env(CHECK_HANDOFF)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
@@ -107,8 +108,13 @@ foreach {kind side} {setup max hold min} {
 # A register whose clock pin sees no rising edge is left out of setup and hold at the top, so any such pin fails.
 report_worst_slack -max > /dev/null
 set registers 0
+set spares 0
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+    if {[spare_clock_pin $pin]} {
+        incr spares
+        continue
+    }
     incr registers
     set rising 0
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -123,7 +129,7 @@ if {!$registers} {
 } elseif {[llength $unclocked]} {
     verdict 0 "clock edges" "[llength $unclocked] of $registers register clock pins see no rising edge, first [lindex $unclocked 0]"
 } else {
-    verdict 1 "clock edges" "$registers of $registers register clock pins see a rising edge"
+    verdict 1 "clock edges" "$registers of $registers register clock pins see a rising edge, $spares spare flip-flops with tied clocks left out"
 }
 
 # worst paths and the slack of each interface, for the hand-off note
