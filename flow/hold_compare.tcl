@@ -5,14 +5,14 @@ set ::clock_tree_built 1
 set end_limit 3000
 
 # parasitics
-# The flow side is the routed repair's view: the routed database, the constraints read before the wires, as
-# load.tcl reads them for the repair, and the layout tool's own extraction. The sign-off side reads the final
-# DEF and its extraction and then the constraints, as sign-off's timer does, because plain OpenROAD can't read
-# the layout tool's database. The order moves the port budgets of shift by up to 5.3 ps.
+# The flow side is the routed repair's view: the routed database, the layout tool's own extraction before and
+# again after the constraints, as load.tcl and the repair read them. The sign-off side reads the final DEF and its
+# extraction and then the constraints, as sign-off's timer does, because plain OpenROAD can't read the layout
+# tool's database.
 if {$side eq "flow"} {
     set input_db 13_final
+    set routed_extraction 1
     source [file join [file dirname [info script]] load.tcl]
-    set_routing_layers -signal $signal_layers -clock $clock_layers
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     check_annotation hold_compare_${mode}_$corner
 } elseif {$side eq "signoff"} {

@@ -41,6 +41,20 @@ if {[llength $flow_modes]} {
             define_scene ${mode}_$corner -mode $mode -liberty [concat [set ${corner}_libs] $macro_libs]
         }
     }
+}
+
+# routed wires before the constraints
+# The port budgets count from the register that the constraints find nearest the mean clock arrival as they are
+# read, so a routed design is extracted first, as sign-off reads its parasitics first. Read on unextracted wires,
+# shift on the released 1.1 GHz layout counted from a register whose extracted early arrival lay 6.7 ps after
+# that of the register picked on the extracted wires, and the routed repair read the hold of every input port
+# that much kinder (run r21).
+if {[info exists routed_extraction]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+if {[llength $flow_modes]} {
     foreach sdc $flow_modes {
         set_mode [file rootname [file tail $sdc]]
         read_sdc $sdc

@@ -1,12 +1,13 @@
 set input_db $::env(FLOW_INPUT_DB)
 set ::clock_tree_built 1
 set sram_hold 1
+set routed_extraction 1
 source [file join [file dirname [info script]] load.tcl]
 
 # hold on extracted wires
 # Estimates on the global routes read some paths up to 16 ps kinder than extraction does, so hold is repaired
-# once more on the routed design, in both modes at once. The repair routes its own changes.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# once more on the routed design, in both modes at once. The repair routes its own changes. The wires are
+# extracted again once the constraints have set the port drivers and loads.
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 check_annotation route_hold_before

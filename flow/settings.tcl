@@ -127,11 +127,12 @@ set route_threads 4
 set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 6
-# The routed repair reads the constraints before extracting, and its view read hold kinder than sign-off's
-# over the 3,000 worst hold ends of each mode at FF (make hold-guard) by +2.7 to +3.2 ps at the 99th
-# percentile, and by +4.80 to +10.68 ps at most, each maximum a single end, on the six layouts measured in
-# runs r14 to r16. The repair adds this guard to the constraints' hold uncertainty of 8 ps and takes every
-# end below it for a miss.
+# The routed repair's view read hold kinder than sign-off's over the 3,000 worst hold ends of each mode at FF
+# (make hold-guard) by +2.7 to +3.2 ps at the 99th percentile, and by +4.80 to +10.68 ps at most, each maximum
+# a single end, on the six layouts measured in runs r14 to r16, while it read the constraints before extracting.
+# Extracted first, the released 1.1 GHz layout reads +2.96 ps and +4.00 ps, against +7.16 ps and +8.59 ps
+# (run r21). The repair adds this guard to the constraints' hold uncertainty of 8 ps and takes every end below
+# it for a miss.
 set hold_uncertainty 8
 set routed_hold_guard 11
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
