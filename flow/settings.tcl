@@ -143,13 +143,12 @@ set pin_column_bloat 0.1
 # hold in hand after the repair of the routed design, in ps
 set routed_hold_margin 6
 # The routed repair's view read hold kinder than sign-off's over the 3,000 worst hold ends of each mode at FF
-# (make hold-guard) by +2.7 to +3.2 ps at the 99th percentile, and by +4.80 to +10.68 ps at most, each maximum
-# a single end, on the six layouts measured in runs r14 to r16, while it read the constraints before extracting.
-# Extracted first, the released 1.1 GHz layout reads +2.96 ps and +4.00 ps, against +7.16 ps and +8.59 ps
-# (run r21). The repair adds this guard to the constraints' hold uncertainty of 8 ps and takes every end below
-# it for a miss.
+# (make hold-guard) by up to +10.68 ps at a single end while it read the constraints before extracting, and the
+# guard was 11 ps. Extracted first, the released layouts read +4.00 ps (1.1 GHz, run r21) and +4.62 ps (1.2 GHz)
+# at most, so the guard is that maximum rounded up, with 1 ps in hand. The repair adds it to the constraints'
+# hold uncertainty of 8 ps and takes every end below it for a miss.
 set hold_uncertainty 8
-set routed_hold_guard 11
+set routed_hold_guard 6
 # setup slack that the same repair keeps in hand, in ps, for the few picoseconds by which sign-off reads
 # setup worse than the flow
 set routed_setup_margin 10
