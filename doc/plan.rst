@@ -727,14 +727,17 @@ Margins
 The constraints hold the margins that sign-off times: each clock's setup uncertainty (table above) and 8 ps
 of hold uncertainty. The layout flow keeps more in its own timing, which sign-off never reads.
 
-The routed repair times on the router's own extraction, which read hold kinder than sign-off's on the r10
-layout: by 0.6 ps at the median and 5.3 ps at most over the 3,000 worst hold ends of each mode at FF, the
-difference lying in the clock wires of the capture side. Its worst shift hold was 5.98 ps on
-``u_sb.g_row[31].header_row[70]``, where sign-off read 3.93 ps on ``u_sb.g_row[35].header_row[115]``
-(6.63 ps in the router's report). Both read that path with the same derates, the data arrival
-within 0.2 ps and common path pessimism within 0.3 ps, and the capture clock 3.0 ps later at sign-off. The
-routed repair therefore adds a guard of 6 ps, the largest difference rounded up, to the hold uncertainty
-and takes every end below it for a miss. The final timing and the hand-off SPEF read OpenROAD's
+The routed repair times on the router's own extraction. On the r10 layout it read hold kinder than
+sign-off's by 0.6 ps at the median and 5.3 ps at most over the 3,000 worst hold ends of each mode at FF,
+the difference lying in the clock wires of the capture side, so the repair adds a guard to the hold
+uncertainty and takes every end below it for a miss. It also read the constraints before extracting, so
+each port budget counted from the register that was nearest the mean clock arrival on unextracted wires.
+On the released 1.1 GHz layout that register's extracted arrival lay 6.7 ps late in shift, and every input
+port's hold read up to 8.6 ps kinder than sign-off (run r21). The repair now extracts before and after
+reading the constraints, as sign-off reads its parasitics. ``make hold-guard`` then measures +3.1 and
++3.7 ps at the 99th percentile and +4.47 and +5.19 ps at most on the spare layouts of the two grades
+(commit bdd52af), and the guard is 6 ps, the largest difference on the released layouts extracted this
+way (+4.62 ps) rounded up, with 1 ps in hand. The final timing and the hand-off SPEF read OpenROAD's
 extraction of the final DEF, which equals sign-off's.
 
 .. list-table::
@@ -758,7 +761,7 @@ extraction of the final DEF, which equals sign-off's.
      - every end, for the difference from sign-off's extraction (run r06)
    * - hold guard of the routed repair, on top of the 8 ps of uncertainty
      - 6
-     - every end, which counts as a miss below it
+     - every end, which counts as a miss below it (``make hold-guard`` holds the layout to it)
    * - hold at the SRAM inputs
      - 19
      - data, address and enable inputs of the 26 macros
@@ -849,6 +852,125 @@ registers and its first and last one, and the rest are taken leaf by leaf of the
 leaf net in a row, each leaf after the nearest one. Neighbours in a chain then mostly share their clock
 path, so the derates of the two clock paths no longer count against hold on the scan link. In run r06 this
 took the links between leaves from 29,083 to 3,945 and the hold buffers from 8,766 to 4,407.
+
+Spare cells
+-----------
+
+The layout carries spare cells, so that a logic fix found after the layout is frozen can be made in the
+metal and via layers alone. They are placed in groups of 21 cells, each group three rows high and 3.24 um
+wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 10 14
+
+   * - kind
+     - master
+     - cells
+     - area (um2)
+   * - flip-flop
+     - SDFHx1_ASAP7_75t_R, the design's scan register
+     - 2
+     - 0.729
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 4
+     - 0.350
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 4
+     - 0.350
+   * - AND-OR, two terms of two
+     - AO22x1_ASAP7_75t_R
+     - 2
+     - 0.262
+   * - OR-AND, two terms of two
+     - OA22x2_ASAP7_75t_R
+     - 2
+     - 0.292
+   * - XOR2
+     - XOR2x2_ASAP7_75t_R
+     - 2
+     - 0.321
+   * - inverter
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 0.087
+   * - buffer
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - 0.146
+   * - tie low
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - 0.044
+   * - group
+     -
+     - 21
+     - 2.581
+
+The masters are the RVT cells that the logic uses most at its commonest drive. Every input of a group,
+including the flip-flops' clock, scan enable, scan input and data, is tied low by the group's tie cell, and
+every output is left open. A spare therefore draws no clock power, and no clock tree or scan chain reaches
+it. Cells are named ``spare_G_KIND_N`` (``spare_12_nand2_3``), and the tie net of group G is
+``spare_G_tie_lo``.
+
+The grid is laid over the bounding box of the L in tiles of 25 um, 10 by 10 tiles centred on the core. Each
+tile offers its centre as a grid point. A tile that holds at least 15% of the placed cells of the CSR unit
+(``u_csr``) or of the access check (``u_acl``) after global placement, where register and policy fixes are
+likeliest, offers four points at half the pitch (12.5 um) instead. A group takes the nearest origin, within
+a quarter of its pitch (6.25 um, or 3.1 um at half pitch), where three rows without gaps hold its width on
+the site grid clear of taps and of other groups. The notch has no rows and the macros' halos cut theirs, so
+points there find no origin and get no group. The dense tiles follow the global placement, which differs
+between the grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - figure
+     - 1.1 GHz
+     - 1.2 GHz
+   * - groups on the 25 um grid
+     - 60
+     - 63
+   * - tiles at half pitch, CSR unit
+     - 4 (16 groups)
+     - 2 (8 groups)
+   * - tiles at half pitch, access check
+     - 2 (8 groups)
+     - 1 (4 groups)
+   * - groups
+     - 84
+     - 75
+   * - spare cells
+     - 1,764
+     - 1,575
+   * - spare area (um2)
+     - 216.8
+     - 193.5
+
+The spare stage (``flow/spares.tcl``, after scan stitching) finds the rows, taps and dense tiles by query,
+places each group fixed, and writes the inventory ``build/GRADE/spares.txt`` with every cell's master, site
+and orientation. Gates, tie cells and tie nets are ``dont_touch``. The flip-flops are only fixed, because the
+tree builder stops on a ``dont_touch`` flip-flop, so the cell check (``make spare-check``) compares every
+saved layout from the spare stage to the final one with the inventory. Its bad case resizes one spare
+flip-flop.
+
+The own checks count spares as follows. The scan check finds every spare flip-flop on no chain, with its
+scan input, scan enable and clock tied low. The clock edge checks of the flow, the clock check and the
+read-back of the views leave spare flip-flops out by name, and only while their clock is tied low; each
+prints how many it left out. Utilization of the L counts spares with the other cells, since they hold their
+sites. The SLVT share and the hold-buffer area count spares among the cells and give the share without them
+as well.
+
+A metal-only change uses spare cells and their tie cells alone. It breaks a spare input from its tie net
+and joins it to a logic net or to another spare, and never adds, removes, sizes or moves a cell. The patch
+nets are routed in a scratch session from the routed DEF, in which every other net is held as special
+wiring, and their wiring is joined back into the DEF, because an incremental route of the database also
+moves neighbouring wires and clock trunks. M8 and M9 carry the supplies and are not touched. A register
+added by a patch takes a spare flip-flop on an ungated leaf of its clock and joins a scan chain between two
+registers of the same clock, so that it needs no lockup latch.
 
 Verification
 ------------
