@@ -325,30 +325,37 @@ Surviving mutants
 -----------------
 
 Sign-off's mutant check draws its mutants from a netlist of the RTL, in which one RTL line can stand for
-several nets, so a mutant can reach a single branch of a line. The r15 draw, in the sign-off of commit
-172a6fd, leaves seven survivors: 8, 13, 24, 93, 95, 108 and 109. Five of them are the survivors of the r06
-and r10 draws under the numbers of this draw. The counter 2 compare that was 108 is now 109, with the same
-text, and 8, 13 and 93 keep their numbers and text. Survivor 95 has the same text as before except that it
-names the verdict gate of scoreboard row 51 instead of row 50. Rows are copies of one generate block, so
-its argument holds unchanged, but the netlist of this draw was not read again to confirm that the
-inversion reaches the same branch. The two new survivors come from RTL changed in this release: 24 from the
-miss unit's S4 match and 108 from the egress's registered ``xb_ready``.
+several nets, so a mutant can reach a single branch of a line or a single copy of a loop body. The draw
+follows the RTL text. On the RTL of release ea5aedb the r15 and r18 sign-offs and ``make function`` on commit
+d4d5e4b give the same draw, and with the bench of that release it leaves seven survivors: 8, 13, 24, 93, 95,
+108 and 109, so 27 of 30 mutants are caught over all modules and 16 of 20 in control logic. Five of the seven
+are the survivors of the r06 and r10 draws under the numbers of this draw. The counter 2 compare that was 108
+is now 109, with the same text, and 8, 13 and 93 keep their numbers and text. Survivor 95 names the verdict
+gate of scoreboard row 51 where r06 and r10 named row 50. The other two come from RTL changed in that release,
+24 from the miss unit's S4 match and 108 from the egress's registered ``xb_ready``.
 
-For the r06 draw each survivor was read off the mutated netlist and applied by hand to a copy of the RTL.
-The copies of 8 and 95 (row 50) were run in Verilator with the whole bench list of commit 3afd482, which
-adds ``+test=high_row`` and ``+test=startup_command``, and no run fails. The copy of 95 on row 51 was not
-made or run. The counter survivors (13, 93 and now 109) fail the counters unit bench. Survivors 24 and 108
-were applied by hand from the text of this draw and fail the miss unit and egress unit benches. Unit
-benches do not count in sign-off's mutant check, which runs the locked bench only, so all seven stay
-listed as survivors. Survivor 24 changes the ports in a sequence that the interface specification allows
-(see its row) but that the locked bench does not produce. Survivor 108 changes only the cycles in which
-beats leave. Of the rest, 8, 13, 95 and 109 cannot change a port in any allowed sequence, and 93 needs
-2^48 walks.
+Survivor 24 reaches walk entry 39 alone. In the mutated netlist the stuck term replaces the FREE test of
+``u_miss.state[39]`` and no other entry's. The locked bench reused only low walk entries, so the faults run
+(``+test=faults``) now ends with a faulting walk in each of the 64 walk-table entries, answered once all 64
+are outstanding, and then misses once more on each page after it is mapped. The interface specification
+(IOTLB) requires that a walk answered with status fault is not filled and that a later miss on the page walks
+again, so each page must be walked twice and each read must leave. ``make function`` on commit e1e606d, which
+adds this, catches 24 in the faults run and leaves the other six, so 28 of 30 are caught over all modules and
+16 of 20 in control logic. Coverage stays at 99.5% of lines and 98.7% of branches.
 
-The unit benches run in ``make unit``, which ``make ci`` runs. Each of the three benches
-that catch a survivor also runs on a broken copy kept in tests/cases and must fail there with a given line.
-The runs of ``+test=high_row`` and ``+test=startup_command`` are not in the sign-off bench list, because
-sign-off allows at most 12 runs and the list is full.
+For the other six, no port sequence within a bench run gives a difference that the interface specification
+rules out, as their rows give, so they stay listed. Survivors 24, 95 and 108 were read off the mutated netlist
+of this draw and applied by hand to copies of the RTL that are not kept. The copy of 24 (entry 39 alone) fails
+the faults run with a wrong translation. A second miss joins the free entry 39, which is later allocated to
+another page with that header still in its list, and the header replays with the other page's translation. The
+copy of 95 on row 51 passes the 12 runs of design.json and the three runs of the extra bench. The texts of 8,
+13, 93 and 109 are those of the r06 and r10 draws, and their copies were made then. The counter survivors (13,
+93 and 109) fail the counters unit bench, and 24 and 108 fail the miss unit and egress unit benches. Unit
+benches run in ``make unit``, which ``make ci`` runs, and each of the three that catch a survivor also runs on
+a broken copy kept in tests/cases and must fail there with a given line. They do not count in sign-off's
+mutant check, which runs only the bench of design.json and its extra bench. The runs ``+test=invalidate``,
+``+test=high_row`` and ``+test=startup_command`` are that extra bench, because sign-off allows at most 12 runs
+in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -358,23 +365,36 @@ sign-off allows at most 12 runs and the list is full.
      - mutation in the netlist
      - effect at the ports
      - cases run
+   * - 24 (caught)
+     - The S4 match of walk entry 39 ignores the FREE state. A key register is written only at
+       allocation, so a freed entry keeps its slot and page until it is allocated again, and a miss on
+       that key matches it.
+     - The miss merges at S5 into the FREE entry, so no walk is allocated or requested for it, and the
+       TLP leaves late with another page's translation or never. It takes a miss on the slot and page of
+       entry 39 after that entry was freed and before it is allocated again, for example after a walk
+       answered with status fault, an IOTLB replacement or an invalidation of a page whose walk was ok.
+     - The faults run: 64 faulting walks on 64 pages of slot 0 are held until all are outstanding, so
+       page k takes entry k, and then answered. After the 64 frees each page is mapped and read once
+       more. The RTL passes, and the copy fails with a wrong translation on the read of the 40th page.
+       The miss unit bench does the same with every third answer a fault, and fails on the copy at the
+       40th miss of its second round (scoreboard row 103 merged into walk 39).
    * - 95 (control)
-     - Row 51's S5 select (row 50's in r06 and r10) is inverted only where it blocks the last branch of
-       the row state, the return from REPLAY to WAIT on a revert broadcast. The row then stays in REPLAY
-       when a command reverts its walk, and it would take WAIT in place of its verdict if a revert met its
-       own S5 write.
+     - Row 51's S5 select is inverted only in the enable of the last branch of the row state, the return
+       from REPLAY to WAIT on a revert broadcast. That enable is the row's last assignment in the
+       netlist, so the row stays in REPLAY when a command reverts its walk, and it would take WAIT in
+       place of its verdict if a revert met its own S5 write.
      - WAIT and REPLAY differ in nothing that leaves the scoreboard. Neither asks for a release or is
-       marked by a command, and a row leaves both only by its S5 write, a free or a new allocation. Replays
-       stop in the first drain cycle of a command and a pop reaches S5 five cycles later, while the first
-       revert reaches the scoreboard nine cycles after the command starts. A revert therefore comes at
-       least four cycles after the last replay's S5 write, and 4 cycles is the least seen in the
-       ``invalidate`` and ``high_row`` runs.
-     - ``high_row`` holds 50 hits at ``xb_ready`` with an unsupported request and then a write fault in
-       row 50, and parks 55 misses of one page whose walk is answered 0 to 15 cycles before a page
-       command. In 13 of the 16 settings row 50 went back from REPLAY to WAIT, as a print added to one
-       build showed. The run passes on the mutated copy. A copy that writes row 50's verdict whenever the
-       row is not selected, as the survivor's text can be read, fails every run during power-up with a TLP
-       on ``xb_`` that no request asked for. These runs were made on row 50 and not repeated on row 51.
+       marked by a command, and a row leaves both only by its S5 write, a free or a new allocation.
+       Reverts come only from a command. Replays stop in the first drain cycle and a pop reaches S5 five
+       cycles later, while the first revert reaches the scoreboard nine cycles after the command starts,
+       and the last revert comes before the sweep, after which replays start again. A revert therefore
+       never meets the S5 write of a replayed row.
+     - A second copy of the RTL counts reverts in the scoreboard. Over the 15 runs a revert came 4
+       cycles after the last replay's S5 write at the least (in ``invalidate``, ``idle_replay`` and
+       ``high_row``) and never in the same cycle as the row's own S5 write, and row 51 went from REPLAY
+       back to WAIT 11 times in ``high_row``. The copy of the mutant passes all 15 runs. In r06 a copy
+       that wrote row 50's verdict whenever the row was not selected, as the survivor's text can be read,
+       failed every run during power-up.
    * - 8
      - ``state[0]`` reads as 0 in the idle test of the sweep report bit, so a sweep start in SWEEP_CLEAR
        would also set ``sweep_reports``.
@@ -382,8 +402,9 @@ sign-off allows at most 12 runs and the list is full.
        it. The invalidation sequencer starts a command only with ``core_ready``, which is set a cycle
        after the IOTLB has left the start-up sweep, and its sweep start follows eight cycles later at the
        earliest (9 cycles after the IOTLB went idle in the ``invalidate`` and ``startup_command`` runs).
-       The IOTLB leaves idle only on a sweep start, and after the first one ``sweep_reports`` is 1 in both
-       designs. The RTL's assertion that no sweep starts while the IOTLB is busy holds in every run.
+       A kind 1 command's own sweep also runs in SWEEP_CLEAR, and the sequencer waits for its end before
+       it takes another command. The RTL's assertion that no sweep starts while the IOTLB is busy holds in
+       every run.
      - ``startup_command`` writes kind 1 commands 0 to 299 cycles after a core reset and 0 to 199 cycles
        before one. Each must complete once and at least two sweeps (512 cycles) after the release. The run
        passes on the mutated copy. With the ``core_ready`` condition also taken out of the command start and
@@ -396,8 +417,9 @@ sign-off allows at most 12 runs and the list is full.
      - The flag is wrong only until the counter's next event, which sets it from bits 47:32 again. The top
        part counts only on an event that finds the low flag set, that is 65,535 events after a carry out
        of bits 31:0 at the earliest, so the wrong flag is never used and the counts are equal in every
-       cycle.
-     - The counters unit bench now checks every flag against its part at each event near bits 32 and 48.
+       cycle, however long the sequence. No port presets a counter: they are read only, cleared by a core
+       reset, and the RTL has no scan chain.
+     - The counters unit bench checks every flag against its part at each event near bits 32 and 48.
        It fails on both copies with a wrong high flag at 0000FFFF00000000, and their counts are right.
    * - 93 (control)
      - The high flag of counter 3 (walks issued) is held at 0, so bits 63:48 never count.
@@ -406,34 +428,25 @@ sign-off allows at most 12 runs and the list is full.
        bench at 10 us of simulated time per second at best, which makes about 800 years.
      - The counters unit bench sets the counter just below bit 48 and counts past it. It fails on the
        copy, which reads 3 in place of 2^48 + 3.
-   * - 24
-     - The S4 match ignores the FREE state. A key register is written only at allocation, so a freed walk
-       entry keeps its slot and page until it is allocated again, and a miss on that key matches it.
-     - Visible. The miss merges at S5 into the FREE entry, so no walk is allocated or requested for it and
-       its header is never replayed, as for all 64 misses of the unit bench's second round. At the
-       engine's ports the TLP never leaves. It takes a miss on a slot and page whose walk entry has been
-       freed and not yet reused, for example a walk answered with status fault, which is not filled into
-       the IOTLB, and a later request to the same page before any other miss, or the same after an IOTLB
-       replacement or an invalidation of a page whose walk was ok.
-     - The miss unit bench walks 64 keys, one in every entry, with the answers held until all 64 are
-       parked, answers them (every third with status fault) and waits for the 64 frees. It then misses on
-       the same 64 keys again. Every miss must allocate (``walk_return_header`` low at S5), its walk must
-       be requested with its key, and every header must replay once with its walk's answer. The RTL passes.
-       The copy without ``!free_vec[i]`` fails at the first miss of the second round (scoreboard row 64
-       merged into walk 0), and a copy that drops the term for entry 49 alone fails at the 50th (row 113
-       into walk 49).
    * - 108 (control)
      - The egress's room test reads ``xb_valid || ready_last``. A read then waits for the registered
        ready while the port register is empty, and is issued on a stale ready while the port register is
        held, where the skid entry catches the beat.
      - No beat is lost, repeated or changed, and the outputs hold while ``xb_ready`` is low. Only the
-       cycles in which beats leave change. With ``xb_ready`` low for the one cycle after
-       a four-beat release, the beats leave 3, 5, 6 and 7 cycles after the release instead of 3, 4, 5 and
-       6. With ``xb_ready`` low while the port is empty and high from cycle r, they leave at r to r + 3
-       instead of r, r + 1, r + 3 and r + 4.
+       cycles in which beats leave change, and only in a cycle after one with ``xb_ready`` low, because
+       in any other cycle the registered ready is 1 and the inverted term does not count. The interface
+       specification fixes these cycles only with ``xb_ready`` high (Throughput and latency): the
+       nine-cycle bound is for a hit without contention, and one beat a cycle holds with ``xb_ready``
+       always high. It bounds nothing after a cycle of low ``xb_ready``, and there the RTL leaves gaps of
+       its own. With ``xb_ready`` high exactly while ``xb_valid`` is high, an 8-beat write held whole in
+       the ingress FIFO by a slot command leaves at 0, 1, 3, 4, 6, 7, 9 and 10 cycles after its first
+       beat, and on the copy at 0, 2, 3, 4, 5, 6, 7 and 8. The copy is later on the second beat, on time
+       on the third and earlier on every later one, so no rate or latency bound that the RTL meets
+       catches it.
      - The egress unit bench drives releases and payload writes into the egress and the payload buffer,
        with stalls of 1 to 6 cycles, single-cycle drops, long runs of ``xb_ready`` and random ready, late
        beats, drops and header-only entries. It checks every beat, the holds and the slot and entry frees,
        and compares ``rd_valid`` and ``xb_valid`` in every cycle with the read rule of the plan (Hit
-       latency). Directed cases fix the cycles in which the beats leave. The RTL passes, and the copy fails
-       at the first cycle in which a read waits with the port register empty.
+       latency). The RTL passes, and the copy fails at the first cycle in which a read waits with the port
+       register empty. The held writes of 2 to 8 beats above were run in a variant of the latency run that
+       the bench does not keep, on the RTL and on the copy.
