@@ -54,9 +54,9 @@ bench-random-case: $(BENCH_BUILD)/random_case/obj/Vp2p_tb
 	@grep '^bench:' $(BENCH_BUILD)/random_case.log
 
 # stimulus seeds
-# Every run of the list with bench seeds 1 to 40. The failing runs must be exactly the misses listed for the
-# grade's period, each a race of the locked bench.
-BENCH_SWEEP_SEEDS ?= $(shell seq 1 40)
+# Every run of the list with bench seeds 1 to 200. The failing runs must be exactly the misses listed for the
+# grade's period, each with its cause.
+BENCH_SWEEP_SEEDS ?= $(shell seq 1 200)
 BENCH_SEED_MISSES ?= tests/cases/bench_seed_misses.txt
 
 .PHONY: bench-seeds bench-seeds-case

@@ -1,11 +1,14 @@
 #!/bin/bash
-# Run every bench run of the sign-off list and of the extra bench with each stimulus seed, four at a time:
-# bench_seeds.sh FOLDER "SEEDS" COMMAND... The sweep's +seed=N goes ahead of a run's own plusargs, and the
-# bench takes the first one. Each log is judged by bench_verdict.sh; the verdicts go to FOLDER/summary.txt.
+# Run every bench run of the sign-off list and of the extra bench with each stimulus seed, BENCH_SEED_JOBS at a
+# time (8 unless set): bench_seeds.sh FOLDER "SEEDS" COMMAND... The sweep's +seed=N goes ahead of a run's own
+# plusargs, and the bench takes the first one. Each log is judged by bench_verdict.sh; the verdicts go to
+# FOLDER/summary.txt.
 out=$1
 seeds=$2
 shift 2
 limit=${BENCH_TIMEOUT:-600}
+jobs=${BENCH_SEED_JOBS:-8}
+[[ "$jobs" =~ ^[1-9][0-9]*$ ]] || { echo "FAIL bench seeds: BENCH_SEED_JOBS is '$jobs', not a job count"; exit 1; }
 here=$(dirname "$0")
 config=${BENCH_CONFIG:?BENCH_CONFIG must name the sign-off configuration}
 
@@ -22,7 +25,7 @@ done > "$out/jobs.txt"
 
 BENCH_SEED_RUN="$*"
 export out limit here BENCH_SEED_RUN
-xargs -P 4 -L 1 -a "$out/jobs.txt" bash -c '
+xargs -P "$jobs" -L 1 -a "$out/jobs.txt" bash -c '
   seed=$0; name=$1; shift
   log=$out/logs/${name}_s$seed.log
   timeout "$limit" $BENCH_SEED_RUN +seed=$seed "$@" < /dev/null > "$log" 2>&1
