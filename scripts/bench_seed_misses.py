@@ -46,4 +46,5 @@ for run, seed in sorted(failed & swept):
     print(f'miss {run} seed {seed} at {period:g} ps, listed: {listed[(run, seed)]}')
 if new or mended:
     sys.exit(1)
-print(f'PASS bench seeds: {len(verdicts)} runs at {period:g} ps, {len(failed)} failed, each a listed miss')
+print(f'PASS bench seeds: {len(verdicts)} runs at {period:g} ps, {len(failed)} failed'
+      + (', each a listed miss' if failed else ''))
