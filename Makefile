@@ -20,7 +20,7 @@ PLACED_DEF := $(FLOW_BUILD)/9_detail_place.def
 
 # checks of every landing
 # The bench with coverage and mutants, the unit benches, the bench from an unknown and from random starts
-# and with stimulus seeds 1 to 40 (each with its bad case), the hit latency (and its bad case), the flow to GDS, equivalence of the final
+# and with stimulus seeds 1 to 200 (each with its bad case), the hit latency (and its bad case), the flow to GDS, equivalence of the final
 # netlist to the RTL (and its bad case), the floorplan and scan targets, router violations and slack, the final
 # report's clock edge, SRAM hold and annotation bad cases, and the early constraint check. Each step stops the
 # run on a failure.
