@@ -65,11 +65,13 @@ doc/placement.png: $(FLOW_BUILD)/placement.png
 doc/layout.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 600x600 -colors 48 $@
 
-# the same picture of the grade's routed build for a run record: make run-picture RUN=r18 [GRADE=...]
+# the same picture of the grade's routed build, and its placement with the spare groups marked, for a run
+# record: make run-picture RUN=r18 [GRADE=...]
 .PHONY: run-picture
-run-picture: $(FLOW_BUILD)/routed.png
+run-picture: $(FLOW_BUILD)/routed.png $(FLOW_BUILD)/spares.png
 	@test -n "$(RUN)" || { echo "run-picture needs RUN=rNN"; exit 1; }
-	convert $< -resize 600x600 -colors 48 runs/$(RUN)_layout.png
+	convert $(FLOW_BUILD)/routed.png -resize 600x600 -colors 48 runs/$(RUN)_layout.png
+	convert $(FLOW_BUILD)/spares.png -resize 600x600 -colors 32 runs/$(RUN)_spares.png
 
 # routed build: no router violation and no negative worst slack, and the bad case in tests/cases must fail
 check-route: $(FLOW_BUILD)/13_final.odb

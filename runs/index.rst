@@ -204,6 +204,15 @@ and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
      - 0
      - 0
      - 32,131 (sign-off's cell area plus the macros)
+   * - r23 whole sign-off of the 1.1 GHz spare base, recorded
+     - bdd52af
+     - GDS, whole sign-off
+     - +55.6 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 32,168 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -233,3 +242,4 @@ Records
    r18_g11_signoff
    r19_release
    r21_port_hold_trace
+   r23_g11_spares
