@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $threads}]
 
 # The patch nets are routed in a scratch session read from the DEF, because a session from the routed
 # database crashed. Every other net is held as special wiring: the router moves neighbours and clock trunks
@@ -106,6 +106,13 @@ puts "kept the cells in ($left $bottom) ($right $top), dropped $dropped"
 
 # patch nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# A wider spacing of the patch nets (ECO_SPACING, times the layer's own) lowers their coupling to the held
+# neighbours, whose extracted load and slack the patch otherwise changes. The rule is not carried into the
+# patched DEF, which takes the wiring alone.
+if {[info exists ::env(ECO_SPACING)] && $::env(ECO_SPACING) ne ""} {
+    create_ndr -name eco_spacing -spacing "*$::env(ECO_SPACING)"
+    foreach name [dict keys $patch] { assign_ndr -ndr eco_spacing -net $name }
+}
 global_route -allow_congestion
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 

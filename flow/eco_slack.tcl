@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] handoff_corners.tcl]
 set corner $::env(FLOW_CORNERS)
 set ::clock_tree_built 1
-set_thread_count $threads
+set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : $threads}]
 
 # Setup and hold slack of every end, timed as the final slack is: plain OpenROAD on the DEF and its own
 # extraction, one corner loaded and the mode's constraints read last.

@@ -12,24 +12,28 @@ ECO_SDCS ?= $(FLOW_SDC) $(SHIFT_SDC)
 ECO_SLACK_LIMIT ?= 0.1
 # cells kept around the patch nets in the scratch routing session, in microns
 ECO_WINDOW ?= 10
+# spacing of the patch wiring, times the layers' own, empty for the layers' own
+ECO_SPACING ?=
 ECO_DEF_TOOL := python3 scripts/eco_def.py
+ECO_THREADS ?= 4
 
 .PHONY: eco-trial eco-scratch-base
 
-eco_route = ECO_DEF=$(1) ECO_NETS=$(2) ECO_RECTS=$(3).rects ECO_DRC=$(3).drc ECO_ROUTED=$(3).def ECO_WINDOW=$(ECO_WINDOW) \
-	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 4 flow/eco_route_trial.tcl > $(3).log 2>&1 \
+eco_route = ECO_THREADS=$(ECO_THREADS) ECO_DEF=$(1) ECO_NETS=$(2) ECO_RECTS=$(3).rects ECO_DRC=$(3).drc ECO_ROUTED=$(3).def ECO_WINDOW=$(ECO_WINDOW) \
+	ECO_SPACING=$(ECO_SPACING) \
+	$(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/eco_route_trial.tcl > $(3).log 2>&1 \
 	|| { tail -20 $(3).log; exit 1; }
 
 # The router's last pass must count no violation.
-eco_drc = @count=$$(grep "Number of violations" $(1) | tail -1 | sed 's/.*= *//'); \
+eco_drc = @count=$$(grep "Number of violations" $(1) | tail -1 | sed 's/.*= *//; s/\.$$//'); \
 	if [ "$$count" = 0 ]; then echo "eco route: no violation in $(1)"; \
 	else echo "FAIL eco route: '$$count' violations at the end of $(1)"; exit 1; fi
 
-eco_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads 4 flow/extract.tcl \
+eco_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(FLOW_ENV) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl \
 	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-eco_slack = ECO_TIMING_DEF=$(1) ECO_TIMING_SPEF=$(2) ECO_SLACK=$(3) FLOW_CORNERS=$(4) \
-	$(FLOW_ENV) FLOW_SDC=$(5) $(OPENROAD) -exit -no_init -threads 4 flow/eco_slack.tcl > $(3).log 2>&1 \
+eco_slack = ECO_THREADS=$(ECO_THREADS) ECO_TIMING_DEF=$(1) ECO_TIMING_SPEF=$(2) ECO_SLACK=$(3) FLOW_CORNERS=$(4) \
+	$(FLOW_ENV) FLOW_SDC=$(5) $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) flow/eco_slack.tcl > $(3).log 2>&1 \
 	|| { tail -20 $(3).log; exit 1; }
 
 eco-trial:
@@ -47,6 +51,11 @@ eco-trial:
 # wiring, net by net
 	$(ECO_DEF_TOOL) compare $(ECO_BASE_DEF) $(ECO_TRIAL)/patched.def $(ECO_TRIAL)/patch_nets.txt \
 		--report $(ECO_TRIAL)/wiring.rpt
+	awk -f tests/cases/eco_nets_short.awk $(ECO_TRIAL)/patch_nets.txt > $(ECO_TRIAL)/case_nets.txt
+	@if $(ECO_DEF_TOOL) compare $(ECO_BASE_DEF) $(ECO_TRIAL)/patched.def $(ECO_TRIAL)/case_nets.txt \
+		--report $(ECO_TRIAL)/case_wiring.rpt > $(ECO_TRIAL)/case_wiring.log 2>&1; then \
+		echo "the wiring compare passed tests/cases/eco_nets_short.awk"; exit 1; \
+	else grep "^FAIL wiring compare" $(ECO_TRIAL)/case_wiring.log; fi
 
 # slack of every end, each layout with its own extraction
 	$(call eco_extract,$(ECO_BASE_DEF),$(ECO_TRIAL)/base.spef)
@@ -57,6 +66,12 @@ eco-trial:
 	rc=0; for table in $(ECO_TRIAL)/base_*.tsv; do \
 		$(ECO_DEF_TOOL) slacks $$table $$(echo $$table | sed 's|/base_|/patched_|') --limit $(ECO_SLACK_LIMIT) || rc=1; \
 	done > $(ECO_TRIAL)/slack.rpt; cat $(ECO_TRIAL)/slack.rpt; exit $$rc
+	awk -f tests/cases/eco_slack_shift.awk $(ECO_TRIAL)/patched_$(notdir $(basename $(FLOW_SDC)))_slow.tsv \
+		> $(ECO_TRIAL)/case_slack.tsv
+	@if $(ECO_DEF_TOOL) slacks $(ECO_TRIAL)/base_$(notdir $(basename $(FLOW_SDC)))_slow.tsv $(ECO_TRIAL)/case_slack.tsv \
+		--limit $(ECO_SLACK_LIMIT) > $(ECO_TRIAL)/case_slack.log 2>&1; then \
+		echo "the slack compare passed tests/cases/eco_slack_shift.awk"; exit 1; \
+	else grep "^FAIL slack compare" $(ECO_TRIAL)/case_slack.log; fi
 
 # A scratch base for the trial, until a base with spare cells is built: spare groups put on filler sites of
 # a routed DEF (ECO_RELEASED_DEF) at ECO_SCRATCH_CENTERS (x,y,region in microns), their tie nets routed as
