@@ -63,15 +63,15 @@ eco-trial:
 	$(foreach corner,$(ECO_CORNERS),$(foreach sdc,$(ECO_SDCS),\
 		$(call eco_slack,$(ECO_BASE_DEF),$(ECO_TRIAL)/base.spef,$(ECO_TRIAL)/base_$(notdir $(basename $(sdc)))_$(corner).tsv,$(corner),$(sdc));\
 		$(call eco_slack,$(ECO_TRIAL)/patched.def,$(ECO_TRIAL)/patched.spef,$(ECO_TRIAL)/patched_$(notdir $(basename $(sdc)))_$(corner).tsv,$(corner),$(sdc));))
-	rc=0; for table in $(ECO_TRIAL)/base_*.tsv; do \
-		$(ECO_DEF_TOOL) slacks $$table $$(echo $$table | sed 's|/base_|/patched_|') --limit $(ECO_SLACK_LIMIT) || rc=1; \
-	done > $(ECO_TRIAL)/slack.rpt; cat $(ECO_TRIAL)/slack.rpt; exit $$rc
 	awk -f tests/cases/eco_slack_shift.awk $(ECO_TRIAL)/patched_$(notdir $(basename $(FLOW_SDC)))_slow.tsv \
 		> $(ECO_TRIAL)/case_slack.tsv
-	@if $(ECO_DEF_TOOL) slacks $(ECO_TRIAL)/base_$(notdir $(basename $(FLOW_SDC)))_slow.tsv $(ECO_TRIAL)/case_slack.tsv \
+	@if $(ECO_DEF_TOOL) slacks $(ECO_TRIAL)/patched_$(notdir $(basename $(FLOW_SDC)))_slow.tsv $(ECO_TRIAL)/case_slack.tsv \
 		--limit $(ECO_SLACK_LIMIT) > $(ECO_TRIAL)/case_slack.log 2>&1; then \
 		echo "the slack compare passed tests/cases/eco_slack_shift.awk"; exit 1; \
 	else grep "^FAIL slack compare" $(ECO_TRIAL)/case_slack.log; fi
+	rc=0; for table in $(ECO_TRIAL)/base_*.tsv; do \
+		$(ECO_DEF_TOOL) slacks $$table $$(echo $$table | sed 's|/base_|/patched_|') --limit $(ECO_SLACK_LIMIT) || rc=1; \
+	done > $(ECO_TRIAL)/slack.rpt; cat $(ECO_TRIAL)/slack.rpt; exit $$rc
 
 # A scratch base for the trial, until a base with spare cells is built: spare groups put on filler sites of
 # a routed DEF (ECO_RELEASED_DEF) at ECO_SCRATCH_CENTERS (x,y,region in microns), their tie nets routed as
