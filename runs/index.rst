@@ -232,3 +232,4 @@ Records
    r17_release
    r18_g11_signoff
    r19_release
+   r22_eco_trial
