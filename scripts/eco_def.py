@@ -1,8 +1,9 @@
 """DEF edits of a metal-only ECO trial: spare groups for a scratch base, a trial patch between spare cells,
-the splice of routed patch wiring and the net-by-net wiring comparison.
+the splice of routed patch wiring, the net-by-net wiring comparison and the end-by-end slack comparison.
 
 usage:
-  eco_def.py spares BASE.def LEFS.. --centers X,Y[,REGION] .. --out OUT.def --spares-out SPARES.txt
+  eco_def.py spares BASE.def LEFS.. --centers X,Y[,REGION] .. --out OUT.def --spares-out SPARES.txt \
+      --nets-out NETS.txt
   eco_def.py patch BASE.def SPARES.txt --group N --out OUT.def --nets-out NETS.txt
   eco_def.py splice PATCHED.def ROUTED.def NETS.txt --out OUT.def
   eco_def.py compare BASE.def PATCHED.def NETS.txt --report REPORT.txt
@@ -183,6 +184,7 @@ def add_spares(arguments):
 
     removed = set()
     new_components = []
+    new_nets = []
     spares_lines = []
     tie_nets = []
     for number, center in enumerate(arguments.centers):
@@ -235,25 +237,22 @@ def add_spares(arguments):
         net = f"spare_{number}_tie_lo"
         tie_nets.append(net)
         terms = " ".join(f"( {name} {pin} )" for name, pin in [(tie_name, "L")] + pins)
-        new_components_net = f"    - {net} {terms} + USE SIGNAL ;"
-        new_components.append(("net", new_components_net))
+        new_nets.append(f"    - {net} {terms} + USE SIGNAL ;")
 
-    nets = [item[1] for item in new_components if isinstance(item, tuple)]
-    components = [item for item in new_components if not isinstance(item, tuple)]
     output = []
     for index, line in enumerate(lines):
         if index in removed:
             continue
         if index == component_start:
-            count = int(line.split()[1]) - len(removed) + len(components)
+            count = int(line.split()[1]) - len(removed) + len(new_components)
             output.append(f"COMPONENTS {count} ;")
         elif index == component_end:
-            output.extend(components)
+            output.extend(new_components)
             output.append(line)
         elif index == net_start:
-            output.append(f"NETS {int(line.split()[1]) + len(nets)} ;")
+            output.append(f"NETS {int(line.split()[1]) + len(new_nets)} ;")
         elif index == net_end:
-            output.extend(nets)
+            output.extend(new_nets)
             output.append(line)
         else:
             output.append(line)
@@ -263,7 +262,7 @@ def add_spares(arguments):
         stream.write("\n".join(spares_lines) + "\n")
     with open(arguments.nets_out, "w") as stream:
         stream.write("\n".join(tie_nets) + "\n")
-    print(f"{len(arguments.centers)} spare groups, {len(components)} cells on {len(removed)} filler cells, "
+    print(f"{len(arguments.centers)} spare groups, {len(new_components)} cells on {len(removed)} filler cells, "
           f"tie nets {' '.join(tie_nets)}")
 
 
