@@ -327,9 +327,11 @@ In both grades the worst setup and hold of every mode and corner stayed within 0
 42 ps of its mode and corner's worst setup moved by more than 0.1 ps. Hold came closer: in the 1.2 GHz
 trial an end with +17.6 ps of hold at FF moved, 3.2 ps above the worst (+14.384 ps).
 
-A wider spacing of the patch wiring lowers its coupling, at a cost in routing. With three times the layers'
-spacing (``ECO_SPACING=3``) the 1.1 GHz trial did not route clean: the router's passes counted 54, 14, 35,
-6 and 6 violations, and the run was stopped 17 minutes in, during its sixth pass.
+A wider spacing of the patch wiring would lower its coupling, but the router did not finish it. With three
+times the layers' spacing (``ECO_SPACING=3``) the 1.1 GHz trial's passes counted 54, 14, 35, 6 and 6
+violations, and the run was stopped 17 minutes in, during its sixth pass. With twice the spacing they
+counted 61, 14, 11, 9, 9 and then 2 in each of six passes, and the run was stopped 14 minutes in, during its
+seventeenth. Neither reached the slack comparison.
 
 Open points for release 1.4
 ---------------------------
