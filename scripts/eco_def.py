@@ -277,11 +277,12 @@ def read_spares(path):
                 continue
             if words[0] == "group" and len(words) == 5:
                 groups[int(words[1])] = (float(words[2]), float(words[3]), words[4])
-            elif words[0] == "cell" and len(words) == 4:
+            # the group is the last field, after the cell's place where the file gives it
+            elif words[0] == "cell" and len(words) in (4, 7):
                 match = re.fullmatch(r"spare_\d+_([a-z0-9]+?)(?:_(\d+))?", unescape(words[1]))
                 if not match:
                     raise DefError(f"{path}:{number}: spare name {words[1]} not spare_<group>_<kind>_<n>")
-                cells[int(words[3])][(match.group(1), int(match.group(2) or 0))] = (words[1], words[2])
+                cells[int(words[-1])][(match.group(1), int(match.group(2) or 0))] = (words[1], words[2])
             else:
                 raise DefError(f"{path}:{number}: unparsed line '{line.strip()}'")
     return groups, cells
