@@ -5,8 +5,8 @@ Release 1.4 adds the access-control lock (CTRL bit 3) as a metal-only ECO on the
 1.3. This run prepares it on the released layouts of release 1.2 (commit ea5aedb, release runs r19 and
 r20): it names the nets that the lock's patch joins in each grade's routed netlist, counts the gates of the
 patch from a synthesis of the changed RTL, and tries the routing method of the ECO on a scratch base of
-each grade, into which spare groups were put by hand. The spare bases of release 1.3 did not exist during
-the run, so nothing here was run on them.
+each grade, into which spare groups were put by hand. The spare bases of release 1.3 came near the end
+of the run, and the trial was then repeated on them.
 
 Patch points
 ------------
@@ -108,6 +108,50 @@ positive net reaches x = 10.9 um; ``aw_addr[8]`` and ``aw_addr[9]`` reach x = 30
 0`` reaches (51.6, 101.5). In the 1.2 GHz layout *refused* and the CTRL registers sit near (36, 97), the
 read data bit near (2, 100) and the read selects near (21 to 31, 97); positive ``w_data[3]`` reaches
 (52.5, 90.7). The patch will take cells from two or three groups in each grade.
+
+Spare bases
+-----------
+
+The spare bases of release 1.3 (the builds of commit ab8553d with the spare stage, copied from the main
+build folders near the end of the run) keep every synthesis-named net of the table above, with the same
+drivers, some of them sized otherwise (*refused* at 1.2 GHz is driven by an AO21x2_SL). The named repair
+buffers (``net5168``, ``net5169``, ``net5323``, ``net5200``, ``net4629``, ``net4933``) are there too. The
+leaves and chains are the layout's own: the CTRL registers sit on ``clknet_leaf_35__038560_`` (1.1 GHz)
+and ``clknet_leaf_66__038560_`` (1.2 GHz), and the chain 15 neighbours are the same pairs. The bases hold
+84 and 75 groups of 21 spare cells. The nearest groups to the patch points (``eco_def.py nearest``, from
+each driver's place in the base's DEF to each group's point in ``spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - patch point (driver)
+     - 1.1 GHz
+     - 1.2 GHz
+   * - *refused*
+     - group 36 at 9.3 um, group 48 at 9.9 um
+     - group 33 at 4.9 um, group 32 at 7.6 um
+   * - CTRL leaf buffer
+     - group 36 at 10.2 um, group 48 at 10.9 um
+     - group 32 at 4.7 um, group 33 at 10.4 um
+   * - ``axi_rdata[3]`` D
+     - group 32 at 5.3 um, group 30 at 11.4 um
+     - group 29 at 11.7 um, group 43 at 14.1 um
+   * - CTRL offset select of the read
+     - group 31 at 6.2 um, group 33 at 8.0 um
+     - group 32 at 2.2 um, group 33 at 13.0 um
+   * - misc region select of the read
+     - group 31 at 6.2 um, group 33 at 7.2 um
+     - group 32 at 10.8 um, group 29 at 14.2 um
+   * - ``rst``
+     - group 36 at 6.7 um, group 33 at 7.4 um
+     - group 32 at 5.7 um, group 30 at 13.4 um
+   * - ``w_data[3]`` register
+     - group 29 at 13.1 um, group 18 at 17.1 um
+     - group 29 at 11.2 um, group 21 at 19.5 um
+   * - ``aw_addr[11:10] == 0``
+     - group 43 at 5.1 um, group 44 at 15.0 um
+     - group 29 at 6.5 um, group 21 at 25.7 um
 
 Gate count
 ----------
@@ -327,6 +371,50 @@ In both grades the worst setup and hold of every mode and corner stayed within 0
 42 ps of its mode and corner's worst setup moved by more than 0.1 ps. Hold came closer: in the 1.2 GHz
 trial an end with +17.6 ps of hold at FF moved, 3.2 ps above the worst (+14.384 ps).
 
+Trial on the spare bases
+------------------------
+
+The same ``make eco-trial`` ran on each spare base with the group nearest *refused* (group 36 at 1.1 GHz,
+group 33 at 1.2 GHz). The groups are compact, so the patch wiring is short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.1 GHz, group 36
+     - 1.2 GHz, group 33
+   * - held nets, shapes (with RECT patches)
+     - 110,728, 2,609,274 (165,864)
+     - 110,285, 2,614,234 (175,257)
+   * - router's violations by pass
+     - 1, 0
+     - 6, 0
+   * - patch wiring
+     - 27 um (M2 15, M3 6, M4 5), 122 vias
+     - 28 um (M2 20, M3 8), 115 vias
+   * - nets whose pins or wiring changed
+     - 11 of 110,882: the 10 new nets and ``spare_36_tie_lo``
+     - 11 of 110,439: the 10 new nets and ``spare_33_tie_lo``
+   * - special nets, components, pins, blockages, vias
+     - unchanged
+     - unchanged
+   * - func SS: worst setup, hold
+     - +55.582, +29.483 ps, unchanged
+     - +5.222, +28.633 ps, unchanged
+   * - func SS: ends moved by more than 0.1 ps, largest
+     - setup 55, 1.470 ps; hold 17, 1.558 ps
+     - setup 35, 0.639 ps; hold 29, 0.611 ps
+   * - func SS: least base slack among them
+     - setup +208.3 ps, hold +63.0 ps
+     - setup +141.4 ps, hold +60.3 ps
+
+With compact groups the moves are smaller than on the scratch bases, but the slack comparison still fails
+its 0.1 ps limit in both grades. The largest 1.1 GHz move is at the enable of
+``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. The func SS
+figures above are the ones that had finished when this record was written; the trials' other modes and
+corners were still running, and their tables go to ``slack.rpt`` in each trial folder.
+
 A wider spacing of the patch wiring would lower its coupling, but the router did not finish it. With three
 times the layers' spacing (``ECO_SPACING=3``) the 1.1 GHz trial's passes counted 54, 14, 35, 6 and 6
 violations, and the run was stopped 17 minutes in, during its sixth pass. With twice the spacing they
@@ -351,9 +439,7 @@ Open points for release 1.4
 Not run
 -------
 
-The spare bases of release 1.3 did not exist, so the trial ran on scratch bases only, and the nearest spare
-groups to the patch points and their distances were not measured (``eco_def.py nearest SPARES.txt X,Y``
-gives them from a base's ``spares.txt``). Neither scratch base nor patched DEF went through sign-off, the
-GDS merge, the antenna check or the router's check of the whole block: the router checked only the cells
-kept in its window. Timing was compared at SS and FF, not at TT, and in plain OpenROAD only. The ECO itself
-was not made.
+The patch points were named on the released netlists and only checked by name on the spare bases. Neither
+a scratch base, a spare base nor a patched DEF went through sign-off, the GDS merge, the antenna check or
+the router's check of the whole block: the router checked only the cells kept in its window. Timing was
+compared at SS and FF, not at TT, and in plain OpenROAD only. The ECO itself was not made.
