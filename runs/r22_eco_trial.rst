@@ -232,8 +232,8 @@ which the trials used, lies within 9.7 um (1.1 GHz) and 15.4 um (1.2 GHz) of its
 over up to 31 um, and at 1.2 GHz one cell of group 3 over 71 um, where the layout had no free sites, so
 the scratch bases stand in for the spare bases in their routing only.
 
-Trial results
--------------
+Trial on the scratch bases
+--------------------------
 
 The trial ran with ``make eco-trial`` on each grade's scratch base, with group 0 and the defaults (a 10 um
 window and the layers' own spacing). Each used 12 spare cells (the patch's 10 and the two buffers), made 10
@@ -408,12 +408,21 @@ group 33 at 1.2 GHz). The groups are compact, so the patch wiring is short:
    * - func SS: least base slack among them
      - setup +208.3 ps, hold +63.0 ps
      - setup +141.4 ps, hold +60.3 ps
+   * - shift SS: worst setup, hold
+     - +179.756, +29.483 ps, unchanged
+     - +99.149, +28.633 ps, unchanged
+   * - shift SS: ends moved by more than 0.1 ps, largest
+     - setup 56, 1.470 ps; hold 8, 1.513 ps
+     - setup 36, 0.854 ps; hold 29, 0.611 ps
+   * - shift SS: least base slack among them
+     - setup +249.4 ps, hold +63.0 ps
+     - setup +3662.4 ps (a scan output), hold +60.3 ps
 
 With compact groups the moves are smaller than on the scratch bases, but the slack comparison still fails
 its 0.1 ps limit in both grades. The largest 1.1 GHz move is at the enable of
-``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. The func SS
-figures above are the ones that had finished when this record was written; the trials' other modes and
-corners were still running, and their tables go to ``slack.rpt`` in each trial folder.
+``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. The SS
+figures above are the ones that had finished when this record was written; the FF sessions were still
+running, and their tables go to ``slack.rpt`` in each trial folder.
 
 A wider spacing of the patch wiring would lower its coupling, but the router did not finish it. With three
 times the layers' spacing (``ECO_SPACING=3``) the 1.1 GHz trial's passes counted 54, 14, 35, 6 and 6
