@@ -416,7 +416,7 @@ group 33 at 1.2 GHz). The groups are compact, so the patch wiring is short:
      - setup 36, 0.854 ps; hold 29, 0.611 ps
    * - shift SS: least base slack among them
      - setup +249.4 ps, hold +63.0 ps
-     - setup +3662.4 ps (a scan output), hold +60.3 ps
+     - setup +3662.4 ps, hold +60.3 ps
 
 With compact groups the moves are smaller than on the scratch bases, but the slack comparison still fails
 its 0.1 ps limit in both grades. The largest 1.1 GHz move is at the enable of
