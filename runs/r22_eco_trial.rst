@@ -417,12 +417,31 @@ group 33 at 1.2 GHz). The groups are compact, so the patch wiring is short:
    * - shift SS: least base slack among them
      - setup +249.4 ps, hold +63.0 ps
      - setup +3662.4 ps, hold +60.3 ps
+   * - func FF: worst setup, hold
+     - +203.147, +8.949 ps, unchanged
+     - +128.612, +9.564 ps, unchanged
+   * - func FF: ends moved by more than 0.1 ps, largest
+     - setup 7, 0.595 ps; hold 7, 0.579 ps
+     - setup 20, 0.262 ps; hold 13, 0.341 ps
+   * - func FF: least base slack among them
+     - setup +540.6 ps, hold +22.0 ps
+     - setup +453.9 ps, hold +28.8 ps
+   * - shift FF: worst setup, hold
+     - +536.493, +8.949 ps, unchanged
+     - +420.732, +9.564 ps, unchanged
+   * - shift FF: ends moved by more than 0.1 ps, largest
+     - setup 6, 0.594 ps; hold 7, 0.406 ps
+     - setup 21, 0.425 ps; hold 13, 0.341 ps
+   * - shift FF: least base slack among them
+     - setup +4386.4 ps, hold +22.0 ps
+     - setup +4292.7 ps, hold +28.8 ps
 
-With compact groups the moves are smaller than on the scratch bases, but the slack comparison still fails
-its 0.1 ps limit in both grades. The largest 1.1 GHz move is at the enable of
-``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. The SS
-figures above are the ones that had finished when this record was written; the FF sessions were still
-running, and their tables go to ``slack.rpt`` in each trial folder.
+Both bad cases failed here as on the scratch bases, and the target ended rc 2 on the slack comparison. With
+compact groups the moves are smaller than on the scratch bases, but the comparison still fails its 0.1 ps
+limit in every mode and corner of both grades. The largest 1.1 GHz move is at the enable of
+``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. Note that
+hold at FF in the spare bases, timed this way, is +8.949 ps (1.1 GHz) and +9.564 ps (1.2 GHz), against
++14.750 and +14.384 ps in the released layouts (r19, r20).
 
 A wider spacing of the patch wiring would lower its coupling, but the router did not finish it. With three
 times the layers' spacing (``ECO_SPACING=3``) the 1.1 GHz trial's passes counted 54, 14, 35, 6 and 6
