@@ -242,4 +242,5 @@ Records
    r18_g11_signoff
    r19_release
    r21_port_hold_trace
+   r22_eco_trial
    r23_g11_spares
