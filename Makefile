@@ -7,6 +7,7 @@ include scripts/bench.mk
 include scripts/latency.mk
 include tools/bench.mk
 include scripts/unit.mk
+include scripts/eco.mk
 
 SIGNOFF_CORES ?= 4
 # --release for a release run: every check, with nothing open. A release compares its figures with
