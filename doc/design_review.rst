@@ -4,13 +4,16 @@ Design review
 The plan was reviewed against the requirements before design work, in three independent readings: ordinary
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
-PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The fixes are in the plan and the interface
+PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The plan of the spare cells and the first ECO
+gave ECO-1 to ECO-5. The fixes are in the plan and the interface
 specification, those of BR-1 and BR-2 in the RTL and those of BR-3 in the bench.
 
-The status is taken from what has been run. Bench runs, coverage and mutants are those of the release
-runs r19 and r20 of commit ea5aedb (64 scoreboard entries), which passed and in which every bench run
-passes at 909.09 and 833.3 ps; r15, r17 and r18 gave the same on the same RTL, and r12 and r10 on the RTL
-before this release. The Murphi models and their variants pass as the protocol
+The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
+sign-off r24 of the 1.2 GHz spare base (commit 8a93456, the bench with the BR-3 race fixes and the faults
+run's added walks), in which every bench run passes at 833.3 ps and mutants reach 28 of 30 and 16 of 20,
+and of r23 (1.1 GHz, commit bdd52af, the bench of release 1.2), in which every run passes at 909.09 ps;
+the release runs r19 and r20 of commit ea5aedb gave the same on the same RTL with the release 1.2 bench,
+and r12 and r10 on the RTL before. The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.
@@ -326,6 +329,79 @@ grade (runs/r14_g12_trial.rst) and r15 its whole sign-off (runs/r15_g12_signoff.
      - ``make latency`` on the final RTL; the IOTLB class's slack at SS in every record of the grade
      - pass: ``make latency`` 9 of 9 cycles on the final RTL at both periods; IOTLB class at SS +44.9,
        +66.8 and +81.5 ps on the global routes of r14 t3, t4 and t5
+
+Spare cell and ECO review
+-------------------------
+
+The plan of the spare cells (release 1.3) and of the access-control lock as a metal-only ECO (release 1.4)
+was read against the requirements and the released design for what breaks in ordinary operation, at resets
+and mode changes, and against the budgets. ECO-1 and ECO-2 concern the lock itself and are covered in
+release 1.4; release 1.3 builds the base that they start from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 7 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - ECO-1
+     - ``+test=registers`` writes 0xFFFF_FFFF to ``CTRL`` and expects 0xFFFF_0007. With the lock at bit 3 it
+       reads 0xFFFF_000F, and the 112 ``SLOT_`` and ``WIN_`` writes that follow, and the bench's setup,
+       get SLVERR.
+     - high
+     - The ECO's bench patch changes that one expectation with the specification, follows the write by a
+       register reset, and adds the lock's cases at the end of ``+test=registers``.
+     - the patched bench passes on the ECO'd netlist and fails on the base; this table names the changed
+       check
+     - planned for release 1.4; the base's ``+test=registers`` is that of release 1.2
+   * - ECO-2
+     - With the lock written into rtl/, the base's sign-off fails its RTL equivalence and the lock case,
+       and only an older commit rebuilds the base.
+     - high
+     - rtl/, tb/ and the flow stay as the base. The RTL and bench changes are patches in eco/ applied to a
+       copy, and each grade has its own ECO configuration with the same limits and a ``[frozen]`` table
+       against the base's routed DEF.
+     - ``make`` from a clean checkout rebuilds the base byte for byte and the ECO'd layout from it; whole
+       sign-off of both, each with its own configuration
+     - planned for release 1.4; for the base, the clean clones of r23 and r24 rebuilt the working builds'
+       final DEF and netlist byte for byte
+   * - ECO-3
+     - The clock tree stage stops on a ``dont_touch`` flip-flop, even with its clock tied.
+     - high
+     - Only spare gates, tie cells and tie nets are ``dont_touch``. Spare flip-flops are fixed and left
+       free, and the cell check compares every spare with the spare stage's inventory.
+     - ``make spare-check`` at every saved layout from the spare stage on, with the bad case that resizes
+       one spare flip-flop, in ``make ci`` for both grades
+     - pass: 1,764 of 1,764 spares (1.1 GHz) and 1,575 of 1,575 (1.2 GHz) keep master, site and
+       orientation at all 11 saved layouts of commit bdd52af; the resized spare fails
+   * - ECO-4
+     - Incremental detailed routing of the patch nets also reroutes neighbours and clock trunks, which a
+       metal-only ECO may not size or move a cell to mend.
+     - medium
+     - The patch nets are routed in a scratch session from the base DEF with every other net held as
+       special wiring, and their wiring is joined back.
+     - the routing trial's count of nets whose wiring changed, which must equal the patch's nets, and
+       the timing of every other end
+     - open (run r22): on both spare bases the trial's wiring changed on its 11 patch nets only, and the
+       worst setup and hold of every mode and corner stayed, but 6 to 56 other ends a mode and corner
+       moved by more than 0.1 ps, at most 1.56 ps (1.1 GHz) and 0.85 ps (1.2 GHz), none with less than
+       141 ps of setup or 22 ps of hold. The new wires couple onto neighbouring nets, a clock gate's
+       enable among them. Release 1.4 must keep patch wires off such nets or sign the moved ends off
+   * - ECO-5
+     - A 25 um grid over about 37,000 um2 of rows with the pitch halved over three quarters of the logic
+       gives 150 to 200 groups and takes the 1.2 GHz layout past the cells that sign-off fits.
+     - medium
+     - The pitch is halved only over the tiles that hold at least 15% of the cells of the CSR unit or of
+       the access check.
+     - groups, cells, area and utilization for each grade in the run records; the whole sign-off of each
+       grade runs in the machine's memory
+     - pass: 84 groups, 1,764 cells, 216.8 um2 (1.00% of the cell area) and 110,036 placed cells at
+       1.1 GHz (r23); 75 groups, 1,575 cells, 193.5 um2 (0.90%) and 109,415 placed cells at 1.2 GHz (r24);
+       both whole sign-offs ran with four jobs and passed
 
 Surviving mutants
 -----------------

@@ -336,6 +336,73 @@ Each figure names its source: sign-off's report, the project's own checks that f
 layout, or the read-back of the views. A figure marked as an estimate rests on the SRAM macros' timing or
 power views, which exist at the typical corner only and take a 10% derate at every corner.
 
+Spare cells
+~~~~~~~~~~~
+
+Both layouts carry the spare groups of the plan (Spare cells), the base for a metal-only ECO. Every group
+holds the same 21 cells, with all inputs tied low by its own tie cell and all outputs open, and the file
+``build/GRADE/spares.txt`` that the flow writes gives each cell's master, site, orientation and group, and
+each group's origin and region. The regions and counts of the released layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region
+     - 1.1 GHz (r23)
+     - 1.2 GHz (r24)
+   * - 25 um grid over the L
+     - 60 groups
+     - 63 groups
+   * - half pitch over the CSR unit
+     - 16 groups (4 tiles)
+     - 8 groups (2 tiles)
+   * - half pitch over the access check
+     - 8 groups (2 tiles)
+     - 4 groups (1 tile)
+   * - groups, cells, area
+     - 84, 1,764, 216.8 um2
+     - 75, 1,575, 193.5 um2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - cells by type (master)
+     - 1.1 GHz
+     - 1.2 GHz
+   * - scan flip-flop (SDFHx1_ASAP7_75t_R)
+     - 168
+     - 150
+   * - NAND2 (NAND2x1_ASAP7_75t_R)
+     - 336
+     - 300
+   * - NOR2 (NOR2x1_ASAP7_75t_R)
+     - 336
+     - 300
+   * - AND-OR 2-2 (AO22x1_ASAP7_75t_R)
+     - 168
+     - 150
+   * - OR-AND 2-2 (OA22x2_ASAP7_75t_R)
+     - 168
+     - 150
+   * - XOR2 (XOR2x2_ASAP7_75t_R)
+     - 168
+     - 150
+   * - inverter (INVx1_ASAP7_75t_R)
+     - 168
+     - 150
+   * - buffer (BUFx2_ASAP7_75t_R)
+     - 168
+     - 150
+   * - tie low (TIELOx1_ASAP7_75t_R)
+     - 84
+     - 75
+
+The spares are part of the netlist and of every view. Their flip-flops are registers without a clock, so a
+timer at the top sees 168 (1.1 GHz) or 150 (1.2 GHz) register clock pins tied low; the read-back leaves
+them out by their names, ``spare_*``, and a top-level check of clock edges should do the same.
+
 1.2 GHz grade, runs r17 and r20
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

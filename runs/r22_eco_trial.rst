@@ -112,7 +112,7 @@ read data bit near (2, 100) and the read selects near (21 to 31, 97); positive `
 Spare bases
 -----------
 
-The spare bases of release 1.3 (the builds of commit ab8553d with the spare stage, copied from the main
+The spare bases of release 1.3 (the builds of commit bdd52af, whose layouts r23 and r24 signed off, copied from the main
 build folders near the end of the run) keep every synthesis-named net of the table above, with the same
 drivers, some of them sized otherwise (*refused* at 1.2 GHz is driven by an AO21x2_SL). The named repair
 buffers (``net5168``, ``net5169``, ``net5323``, ``net5200``, ``net4629``, ``net4933``) are there too. The
@@ -436,7 +436,10 @@ group 33 at 1.2 GHz). The groups are compact, so the patch wiring is short:
      - setup +4386.4 ps, hold +22.0 ps
      - setup +4292.7 ps, hold +28.8 ps
 
-Both bad cases failed here as on the scratch bases, and the target ended rc 2 on the slack comparison. With
+Both bad cases failed here as on the scratch bases, and the target ended rc 2 on the slack comparison. The
+trial was repeated with ``make eco-trial ECO_GROUP=36`` and ``make eco-trial GRADE=helmsley_p2p_g12
+ECO_GROUP=33`` at commit d5df321 on the same layouts, and gave the same wiring compare and the same slack
+figures. With
 compact groups the moves are smaller than on the scratch bases, but the comparison still fails its 0.1 ps
 limit in every mode and corner of both grades. The largest 1.1 GHz move is at the enable of
 ``u_csr.g_slot[6].u_win_gate``, the largest 1.2 GHz setup move at ``u_counters.event_q[1]``. Note that

@@ -20,16 +20,16 @@ helmsley_p2p_g12,bench_core_rate_pct,100
 helmsley_p2p_g12,bench_cycles,8902
 helmsley_p2p_g12,bench_hit_latency_cycles,12
 helmsley_p2p_g12,bench_line_rate_pct,100
-helmsley_p2p_g12,cell_area_um2,21604.9
+helmsley_p2p_g12,cell_area_um2,21561.2
 helmsley_p2p_g12,core_area_um2,62780.3
 helmsley_p2p_g12,die_area_um2,63867.4
 helmsley_p2p_g12,excepted_endpoints,4072
 helmsley_p2p_g12,exceptions,13
-helmsley_p2p_g12,hold_slack_ns,0.01229
+helmsley_p2p_g12,hold_slack_ns,0.009564
 helmsley_p2p_g12,max_delays_ns,0.8333
 helmsley_p2p_g12,period_ns,0.8333
-helmsley_p2p_g12,power_mw,258.88
-helmsley_p2p_g12,setup_slack_ns,0.021
+helmsley_p2p_g12,power_mw,259.38
+helmsley_p2p_g12,setup_slack_ns,0.005222
 helmsley_p2p_g12,synth_cells,89769
 helmsley_p2p_g12,timed_endpoints,155846
-helmsley_p2p_g12,wire_length_um,996767
+helmsley_p2p_g12,wire_length_um,994594
