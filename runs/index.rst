@@ -7,9 +7,9 @@ clocks and placement parasitics, as the placement stage reports it, and hold is 
 that stage before any hold repair. r05 and r06 give the sign-off command's worst slack over every mode and
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
-out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded from the whole
-run r12 (``signoff run --record``), as the sign-off command wrote them; the 1.2 GHz grade's rows come from r15,
-and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
+out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded (``signoff run --record``), as the
+sign-off command wrote them: the 1.1 GHz grade's rows from r23, with its bench figures renewed on the bench of
+r24, and the 1.2 GHz grade's from r24.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +213,15 @@ and 13 of the 1.1 GHz grade's rows from r16, which recorded six checks only.
      - 0
      - 0
      - 32,168 (sign-off's cell area plus the macros)
+   * - r24 whole sign-off of the 1.2 GHz spare base, recorded
+     - 8a93456
+     - GDS, whole sign-off
+     - +5.2 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 32,142 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -244,3 +253,4 @@ Records
    r21_port_hold_trace
    r22_eco_trial
    r23_g11_spares
+   r24_g12_spares
