@@ -330,10 +330,15 @@ less the capture clock's latency, plus the register's setup time, at the worst e
 Hand-off note
 -------------
 
-The views of each grade are built by ``make handoff GRADE=...`` from the layout that its release run at
-commit ea5aedb signed off (r19 for 1.1 GHz, r20 for 1.2 GHz), and ``make check-handoff`` reads them back.
-Each figure names its source: sign-off's report, the project's own checks that followed it on the same
-layout, or the read-back of the views. A figure marked as an estimate rests on the SRAM macros' timing or
+Release 1.3 hands off the layouts that the whole sign-offs r23 (1.1 GHz, commit bdd52af) and r24
+(1.2 GHz, commit 8a93456, the flow and layout of bdd52af with later testbench changes) signed off. The
+views of each grade were built by ``make handoff GRADE=...`` in the working build of commit e977544 and
+read back there by ``make check-handoff``. Their layouts equal those of r23 and r24 byte for byte, and
+the final DEF has the MD5 sum 9af03af07b73f88ef8f1d6f03c21526b for 1.1 GHz and
+820cddacafc7b6ee0ff9f0638088a486 for 1.2 GHz, both in the working builds and in the clean clones of r23
+and r24. Each figure names its source:
+the sign-off report of r23 or r24, the project's own checks that followed it on the same layout, or the
+read-back of the views at e977544. A figure marked as an estimate rests on the SRAM macros' timing or
 power views, which exist at the typical corner only and take a 10% derate at every corner.
 
 Spare cells
@@ -403,15 +408,15 @@ The spares are part of the netlist and of every view. Their flip-flops are regis
 timer at the top sees 168 (1.1 GHz) or 150 (1.2 GHz) register clock pins tied low; the read-back leaves
 them out by their names, ``spare_*``, and a top-level check of clock edges should do the same.
 
-1.2 GHz grade, runs r17 and r20
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+1.2 GHz grade, run r24
+~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is r17's, which the release run r20 rebuilt byte for byte and signed off again with the same
-figures.
-
-The read-back passed every check, and its three bad views failed as they must. The views read the flow's
-final slack to 0.01 ps in every mode and corner, since both now time the final DEF and its extraction in
-OpenROAD with the port references that sign-off picks.
+The layout is r24's. The read-back passed every check but one, the clock-to-output of the SS timing model
+(below), and its three bad views failed as they must. The clock edge check leaves out the 150 spare
+flip-flops by name, and each of the other 36,923 register clock pins sees a rising edge in every mode and
+corner. The views read the flow's final slack to 0.01 ps in every mode and corner, since both time the
+final DEF and its extraction in OpenROAD with the port references that sign-off picks. Flow and views are
+from the read-back at e977544, sign-off from r24:
 
 .. list-table::
    :header-rows: 1
@@ -425,78 +430,78 @@ OpenROAD with the port references that sign-off picks.
      - views less flow (ps)
    * - func, SS
      - setup
-     - 6.78
-     - 6.78
-     - +6.78
+     - 5.22
+     - 5.22
+     - +5.22
      - +0.00
    * - func, SS
      - hold
-     - 30.95
-     - 30.94
-     - +30.95
-     - -0.01
+     - 28.63
+     - 28.63
+     - +28.63
+     - -0.00
    * - func, TT
      - setup
-     - 90.16
-     - 90.16
-     - +90.16
-     - +0.00
+     - 87.25
+     - 87.25
+     - +87.25
+     - -0.00
    * - func, TT
      - hold
-     - 23.10
-     - 23.10
-     - +23.10
+     - 18.20
+     - 18.20
+     - +18.20
      - +0.00
    * - func, FF
      - setup
-     - 134.72
-     - 134.72
-     - +134.72
+     - 128.61
+     - 128.61
+     - +128.61
      - +0.00
    * - func, FF
      - hold
-     - 14.38
-     - 14.38
-     - +14.38
-     - +0.00
+     - 9.56
+     - 9.56
+     - +9.56
+     - -0.00
    * - shift, SS
      - setup
-     - 119.65
-     - 119.65
-     - +119.65
+     - 99.15
+     - 99.15
+     - +99.15
      - +0.00
    * - shift, SS
      - hold
-     - 30.95
-     - 30.94
-     - +30.95
-     - -0.01
+     - 28.63
+     - 28.63
+     - +28.63
+     - -0.00
    * - shift, TT
      - setup
-     - 326.92
-     - 326.92
-     - +326.92
+     - 304.29
+     - 304.29
+     - +304.29
      - +0.00
    * - shift, TT
      - hold
-     - 23.10
-     - 23.10
-     - +23.10
+     - 18.20
+     - 18.20
+     - +18.20
      - +0.00
    * - shift, FF
      - setup
-     - 438.28
-     - 438.28
-     - +438.28
+     - 420.73
+     - 420.73
+     - +420.73
      - +0.00
    * - shift, FF
      - hold
-     - 14.38
-     - 14.38
-     - +14.38
-     - +0.00
+     - 9.56
+     - 9.56
+     - +9.56
+     - -0.00
 
-Worst paths at sign-off:
+Worst paths at sign-off of r24:
 
 .. list-table::
    :header-rows: 1
@@ -505,15 +510,15 @@ Worst paths at sign-off:
    * - check
      - worst path, SS, TT and FF (ps)
    * - setup, func
-     - +6.8, +90.2, +134.7: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``
+     - +5.2, +87.3, +128.6: ``xb_ready to u_egress.u_x_gate.u_icg/ENA``
    * - hold, func
-     - +30.9, +23.1, +14.4: ``u_miss.fill_page[23]$_DFF_P_/QN to u_iotlb.command_tag[36]$_DFF_P_/SI``; ``u_s1.s2_hdr[94]$_DFF_P_/QN to u_hdr.s3_hdr[94]$_DFF_P_/D``
+     - +28.6: ``u_counters.g_counter[3].count_q[48]$_DFFE_PP_/QN to u_csr.g_snapshot[3].high_q[16]$_DFF_P_/D``; +18.2: ``u_egress.rd_ptr[1]$_DFFE_PP_/QN to u_egress.rd_ptr[0]$_DFFE_PP_/SI``; +9.6: ``u_sb.g_row[49].header_row[38]$_DFF_P_/QN to u_sb.g_row[54].header_row[85]$_DFF_P_/SI``
    * - setup, shift
-     - +119.7, +326.9, +438.3: ``scan_en to u_miss.g_park[51].u_next_gate.u_icg/SE``
+     - +99.1, +304.3, +420.7: ``scan_en to u_csr.g_slot[11].u_win_gate.u_icg/SE``
    * - hold, shift
-     - +30.9, +23.1, +14.4: ``u_miss.fill_page[23]$_DFF_P_/QN to u_iotlb.command_tag[36]$_DFF_P_/SI``; ``u_s1.s2_hdr[94]$_DFF_P_/QN to u_hdr.s3_hdr[94]$_DFF_P_/D``
+     - +28.6, +18.2, +9.6: as in func
 
-Port slack in func from the read-back of the views, in / out (ps):
+Port slack in func from the read-back of the views at e977544, in / out (ps):
 
 .. list-table::
    :header-rows: 1
@@ -525,37 +530,69 @@ Port slack in func from the read-back of the views, in / out (ps):
      - setup, FF
      - hold, SS, TT, FF
    * - ``rp_``
-     - 254.4 / 319.0
-     - 344.5 / 387.4
-     - 387.1 / 425.6
-     - 80.9 / 164.8, 51.1 / 106.9, 31.9 / 74.0
+     - 268.7 / 315.0
+     - 347.8 / 386.9
+     - 385.9 / 427.7
+     - 60.9 / 171.9, 37.4 / 109.9, 23.8 / 74.0
    * - ``xb_``
-     - 6.8 / 115.3
-     - 90.2 / 175.7
-     - 134.7 / 207.2
-     - 67.3 / 96.4, 43.7 / 66.1, 31.9 / 45.9
+     - 5.2 / 116.2
+     - 87.3 / 177.0
+     - 128.6 / 209.9
+     - 36.3 / 93.9, 23.9 / 64.2, 18.3 / 45.4
    * - ``ptw_``
-     - 70.7 / 177.9
-     - 171.7 / 252.6
-     - 224.7 / 295.5
-     - 71.7 / 124.9, 45.5 / 79.8, 27.0 / 53.6
+     - 70.1 / 176.2
+     - 169.6 / 257.2
+     - 222.9 / 299.8
+     - 58.5 / 122.4, 31.1 / 76.8, 16.9 / 50.2
    * - ``axi_``
-     - 610.9 / 641.7
-     - 699.1 / 730.7
-     - 747.4 / 779.9
-     - 101.4 / 120.9, 65.4 / 77.7, 45.5 / 52.2
+     - 637.8 / 668.5
+     - 722.8 / 745.6
+     - 763.9 / 790.9
+     - 78.5 / 125.7, 50.1 / 78.8, 32.6 / 53.5
    * - ``cfg_``
-     - - / 704.3
-     - - / 768.4
-     - - / 804.2
-     - - / 147.0, - / 94.7, - / 63.8
+     - - / 707.9
+     - - / 769.0
+     - - / 805.9
+     - - / 150.4, - / 95.2, - / 64.7
    * - ``scan_``
-     - 202.8 / 337.0
-     - 336.6 / 468.5
-     - 409.3 / 544.1
-     - 77.7 / 211.9, 50.6 / 139.4, 36.0 / 96.8
+     - 192.4 / 377.6
+     - 323.2 / 486.6
+     - 394.3 / 550.5
+     - 63.1 / 192.7, 43.6 / 137.6, 32.7 / 97.5
 
-Skew and insertion from the own clock check (ps):
+The SS timing model misses flat timing on four ``pcie_clk`` outputs, so the read-back fails. Of the 789
+clock-to-output arcs compared, 4 are over the tolerance of 1.0 ps, the largest at ``rp_ready`` with
+-1.47 ps. The model gives each of the four an earlier clock-to-output than flat timing of the netlist with
+the same SPEF (read-back at e977544):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - output, clock ``pcie_clk``
+     - model at SS (ps)
+     - flat at SS (ps)
+   * - ``rp_ready``
+     - 454.75
+     - 456.21
+   * - ``scan_out[2]``
+     - 599.42
+     - 600.52
+   * - ``scan_out[1]``
+     - 603.87
+     - 604.95
+   * - ``scan_out[0]``
+     - 491.74
+     - 492.79
+
+In release 1.2's views of this grade the same port read -0.75 ps. The cause has not been traced. The
+comparison is made at 4 fF, between the model's first two load points (0.15 and 5.76 fF for
+``rp_ready``), and the three scan outputs differ by about the same 1.05 to 1.1 ps, which hints at the
+``pcie_clk`` tree latency in the model rather than at the interpolation. Neither has been shown. Until it
+is, an integrator should add 1.5 ps to the clock-to-output of the ``pcie_clk`` outputs at SS, or time those
+ports flat with the netlist and SPEF. Every other model comparison passed at all three corners.
+
+Skew and insertion from the own clock check of r24 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -566,34 +603,37 @@ Skew and insertion from the own clock check (ps):
      - TT, skew and insertion
      - FF, skew and insertion
    * - core_clk
-     - 34.6 and 332.1
-     - 28.0 and 253.0
-     - 28.6 and 212.3
+     - 40.7 and 337.8
+     - 33.2 and 256.2
+     - 30.5 and 212.8
    * - cfg_clk
-     - 24.6 and 322.7
-     - 16.8 and 244.1
-     - 13.3 and 201.2
+     - 17.2 and 326.9
+     - 10.8 and 244.8
+     - 10.3 and 201.2
    * - pcie_clk
-     - 23.9 and 251.1
-     - 21.2 and 190.2
-     - 22.3 and 158.4
+     - 17.9 and 251.5
+     - 15.4 and 189.1
+     - 17.3 and 157.1
    * - scan_clk
-     - 34.6 and 354.1
-     - 28.0 and 269.1
-     - 28.6 and 225.4
+     - 40.7 and 369.8
+     - 33.2 and 279.8
+     - 30.5 and 232.2
 
-The worst setup of every corner ends at the skid entry's clock gate enable, which ``xb_ready`` reaches
-through its kept port buffer (+6.8 ps at SS). Hold buffers are 3.39% of the cell
-area (731.0 of 21,550.6 um2, 9,068 buffers) and SLVT cells 7.4% of 110,558 (cell check). The worst static
-IR drop is 1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 258.7 mW at TT in the sign-off
-workload, 223.8 mW of it in the SRAMs, 10.0 mW in the clock and 3.5 mW leakage, all estimates.
+The worst setup of every corner runs from ``xb_ready`` to the enable of the clock gate of the egress port
+register (``u_egress.u_x_gate``), +5.2 ps at SS. Hold buffers are 2.38% of the cell area with the spares
+and 2.40% without them (513.8 of 21,561.2 um2, 6,039 buffers), and SLVT cells 5.9% of 109,415 cells with
+the spares and 6.0% without them (own cell check of r24). At sign-off of r24 the worst static IR drop is
+1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 259.4 mW at TT in the sign-off workload,
+223.8 mW of it in the SRAMs, 11.2 mW in the clock and 3.5 mW leakage, all estimates.
 
-1.1 GHz grade, runs r18 and r19
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+1.1 GHz grade, run r23
+~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is r18's, which the release run r19 rebuilt byte for byte. The views were built in the release
-run's clone and read back there: every check passed, and its three bad views failed as they must. The views read the flow's final slack to 0.01 ps in every mode and corner,
-and sign-off's as well:
+The layout is r23's. The read-back passed every check, and its three bad views failed as they must. The
+clock edge check leaves out the 168 spare flip-flops by name, and each of the other 36,923 register clock
+pins sees a rising edge in every mode and corner. The views read the flow's final slack to 0.01 ps in every
+mode and corner, and sign-off's as well. Flow and views are from the read-back at e977544, sign-off from
+r23:
 
 .. list-table::
    :header-rows: 1
@@ -603,25 +643,25 @@ and sign-off's as well:
      - setup: flow, views, sign-off (ps)
      - hold: flow, views, sign-off (ps)
    * - func, SS
-     - 54.53, 54.53, +54.53
-     - 32.70, 32.70, +32.71
+     - 55.58, 55.58, +55.58
+     - 29.48, 29.48, +29.48
    * - func, TT
-     - 150.02, 150.02, +150.02
-     - 25.11, 25.11, +25.11
+     - 156.87, 156.86, +156.87
+     - 18.05, 18.05, +18.05
    * - func, FF
-     - 196.06, 196.06, +196.06
-     - 14.75, 14.75, +14.75
+     - 203.15, 203.15, +203.15
+     - 8.95, 8.95, +8.95
    * - shift, SS
-     - 194.97, 194.97, +194.97
-     - 32.70, 32.70, +32.71
+     - 179.76, 179.76, +179.76
+     - 29.48, 29.48, +29.48
    * - shift, TT
-     - 418.91, 418.91, +418.91
-     - 25.11, 25.11, +25.11
+     - 410.41, 410.41, +410.41
+     - 18.05, 18.05, +18.05
    * - shift, FF
-     - 540.87, 540.87, +540.87
-     - 13.82, 13.82, +13.82
+     - 536.49, 536.49, +536.49
+     - 8.95, 8.95, +8.95
 
-Worst paths at sign-off:
+Worst paths at sign-off of r23:
 
 .. list-table::
    :header-rows: 1
@@ -630,15 +670,15 @@ Worst paths at sign-off:
    * - check
      - worst path, SS, TT and FF (ps)
    * - setup, func
-     - +54.5: ``u_iotlb.pa_page[28]$_DFF_P_/QN to u_acl.s5_win_match[4]$_DFF_P_/D``; +150.0, +196.1: ``xb_ready to u_egress.u_x_gate.u_icg/ENA``
+     - +55.6: ``ptw_rsp_valid to u_miss.read_onehot[31]$_DFF_P_/D``; +156.9, +203.1: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``
    * - hold, func
-     - +32.7, +25.1: ``u_miss.cam_page[40]$_DFF_P_/QN to u_miss.g_walk[61].key_row[14]$_DFF_P_/SI``; +14.8: ``u_sb.g_row[63].header_row[67]$_DFF_P_/QN to u_sb.g_row[8].header_row[32]$_DFF_P_/SI``
+     - +29.5: ``u_egress.link_copy[3]$_DFF_P_/QN to u_payload.written[87]$_DFF_P_/SI``; +18.1: ``u_ingress.rptr[1]$_DFF_P_/QN to u_ingress.rptr[2]$_DFF_P_/SI``; +8.9: ``u_sb.g_row[0].header_row[61]$_DFF_P_/QN to u_sb.g_row[11].header_row[6]$_DFF_P_/SI``
    * - setup, shift
-     - +195.0, +418.9: ``scan_en to u_payload.g_link[220].u_next_gate.u_icg/SE``; +540.9: ``scan_en to u_sb.g_row[15].u_verdict_gate.u_icg/SE``
+     - +179.8: ``scan_en to u_payload.g_link[194].u_next_gate.u_icg/SE``; +410.4, +536.5: ``scan_en to u_payload.g_link[205].u_next_gate.u_icg/SE``
    * - hold, shift
-     - +32.7, +25.1: as in func; +13.8: ``rp_hdr[39] to u_ingress.in_hdr[39]$_DFF_P_/D``
+     - +29.5, +18.1, +8.9: as in func
 
-Port slack in func from the read-back of the views, in / out (ps):
+Port slack in func from the read-back of the views at e977544, in / out (ps):
 
 .. list-table::
    :header-rows: 1
@@ -650,37 +690,37 @@ Port slack in func from the read-back of the views, in / out (ps):
      - setup, FF
      - hold, SS, TT, FF
    * - ``rp_``
-     - 296.8 / 312.0
-     - 373.3 / 383.3
-     - 408.7 / 423.3
-     - 63.8 / 172.4, 35.1 / 111.5, 21.0 / 76.6
+     - 293.3 / 316.5
+     - 367.1 / 388.2
+     - 401.5 / 428.7
+     - 60.5 / 168.0, 35.1 / 107.8, 24.8 / 72.3
    * - ``xb_``
-     - 65.1 / 142.8
-     - 150.0 / 224.2
-     - 196.1 / 269.4
-     - 57.2 / 126.7, 33.9 / 81.0, 22.6 / 54.6
+     - 68.0 / 138.0
+     - 156.9 / 217.4
+     - 203.1 / 262.4
+     - 31.6 / 131.4, 23.7 / 82.3, 16.3 / 54.4
    * - ``ptw_``
-     - 103.0 / 139.3
-     - 220.2 / 259.6
-     - 285.2 / 323.6
-     - 50.3 / 162.4, 29.6 / 105.2, 17.6 / 70.2
+     - 55.6 / 170.0
+     - 186.2 / 272.5
+     - 257.5 / 328.9
+     - 36.6 / 163.4, 22.0 / 106.2, 16.1 / 71.8
    * - ``axi_``
-     - 749.7 / 731.3
-     - 847.0 / 836.3
-     - 894.2 / 896.6
-     - 95.4 / 129.5, 61.8 / 82.7, 43.7 / 56.4
+     - 740.4 / 734.2
+     - 841.8 / 840.4
+     - 892.9 / 901.9
+     - 83.2 / 126.5, 54.6 / 78.9, 36.6 / 52.2
    * - ``cfg_``
-     - - / 864.4
-     - - / 921.7
-     - - / 954.6
-     - - / 133.1, - / 85.6, - / 58.9
+     - - / 873.6
+     - - / 928.1
+     - - / 959.6
+     - - / 127.5, - / 81.5, - / 56.3
    * - ``scan_``
-     - 301.1 / 465.5
-     - 416.2 / 577.5
-     - 480.1 / 639.5
-     - 65.9 / 180.8, 39.5 / 119.8, 23.5 / 83.7
+     - 316.2 / 461.8
+     - 427.2 / 575.1
+     - 488.0 / 636.8
+     - 59.3 / 185.5, 39.6 / 121.1, 25.8 / 84.3
 
-Skew and insertion from the own clock check (ps):
+Skew and insertion from the own clock check of r23 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -691,26 +731,27 @@ Skew and insertion from the own clock check (ps):
      - TT, skew and insertion
      - FF, skew and insertion
    * - core_clk
-     - 38.6 and 340.3
-     - 29.0 and 259.2
-     - 28.2 and 214.6
+     - 35.2 and 329.3
+     - 28.8 and 252.2
+     - 26.8 and 211.0
    * - cfg_clk
-     - 18.8 and 330.7
-     - 13.6 and 252.0
-     - 11.7 and 209.0
+     - 16.5 and 318.2
+     - 11.9 and 240.6
+     - 12.1 and 199.7
    * - pcie_clk
-     - 19.8 and 228.8
-     - 18.1 and 173.3
-     - 17.6 and 143.0
+     - 15.1 and 222.5
+     - 14.8 and 169.1
+     - 15.1 and 141.3
    * - scan_clk
-     - 38.6 and 362.1
-     - 29.0 and 275.1
-     - 28.2 and 227.6
+     - 35.2 and 349.2
+     - 28.8 and 266.7
+     - 26.8 and 222.9
 
-Hold buffers are 3.04% of the cell area (645.5 of 21,262.5 um2, 7,944 buffers) and SLVT cells 4.1% of
-107,991 (cell check). The worst static IR drop is 1.34% (9.36 mV) at ``u_miss.u_park_high``, and the power
-is 244.4 mW at TT in the sign-off workload, 212.0 mW of it in the SRAMs, 9.3 mW in the clock and 3.5 mW
-leakage, all estimates.
+Hold buffers are 2.88% of the cell area with the spares and 2.91% without them (621.4 of 21,588.0 um2,
+7,540 buffers), and SLVT cells 3.5% of 110,036 cells with the spares and 3.5% without them (own cell check
+of r23). At sign-off of r23 the worst static IR drop is 1.34% (9.36 mV) at ``u_miss.u_park_high``, and the
+power is 247.0 mW at TT in the sign-off workload, 212.0 mW of it in the SRAMs, 11.7 mW in the clock and
+3.5 mW leakage, all estimates.
 
 The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed
 or routed in a top.
