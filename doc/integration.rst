@@ -585,12 +585,16 @@ the same SPEF (read-back at e977544):
      - 491.74
      - 492.79
 
-In release 1.2's views of this grade the same port read -0.75 ps. The cause has not been traced. The
-comparison is made at 4 fF, between the model's first two load points (0.15 and 5.76 fF for
-``rp_ready``), and the three scan outputs differ by about the same 1.05 to 1.1 ps, which hints at the
-``pcie_clk`` tree latency in the model rather than at the interpolation. Neither has been shown. Until it
-is, an integrator should add 1.5 ps to the clock-to-output of the ``pcie_clk`` outputs at SS, or time those
-ports flat with the netlist and SPEF. Every other model comparison passed at all three corners.
+In release 1.2's views of this grade the same port read -0.75 ps. The difference lies in the
+``pcie_clk`` tree, not in the model's load table. On the same netlist, SPEF and constraints at SS, the
+layout tool's timer, which writes the model, gives the output of the ``pcie_clk`` root mux
+(``u_clkrst.u_pcie_mux.u_mux``, AO22x2 on 3.77 fF) a slew of 25.95 ps where OpenSTA gives 33.60 ps, so the
+first tree buffer is 1.37 ps faster and the launch clock of ``rp_ready`` arrives 1.58 ps earlier (254.93
+against 256.52 ps). The output paths themselves agree within 0.05 ps. A model written by OpenROAD from the
+final DEF was tried in its place and missed by far more (setup margins up to 27 ps off, 63 setup arcs
+missing). An integrator should therefore add 1.5 ps to the clock-to-output of the ``pcie_clk`` outputs at
+SS, or time those ports flat with the netlist and SPEF. Every other model comparison passed at all three
+corners.
 
 Skew and insertion from the own clock check of r24 (ps):
 
