@@ -12,8 +12,9 @@ The status is taken from what has been run. Bench runs, coverage and mutants are
 sign-off r24 of the 1.2 GHz spare base (commit 8a93456, the bench with the BR-3 race fixes and the faults
 run's added walks), in which every bench run passes at 833.3 ps and mutants reach 28 of 30 and 16 of 20,
 and of r23 (1.1 GHz, commit bdd52af, the bench of release 1.2), in which every run passes at 909.09 ps;
-the release runs r19 and r20 of commit ea5aedb gave the same on the same RTL with the release 1.2 bench,
-and r12 and r10 on the RTL before. The Murphi models and their variants pass as the protocol
+the release runs r25 and r26 of commit e977544 gave the same with the bench of r24 at both periods (28 of
+30 and 16 of 20 in each), r19 and r20 on the same RTL with the release 1.2 bench, and r12 and r10 on the
+RTL before. The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.

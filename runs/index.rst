@@ -222,6 +222,24 @@ r24, and the 1.2 GHz grade's from r24.
      - 0
      - 0
      - 32,142 (sign-off's cell area plus the macros)
+   * - r25 release 1.3 of the 1.1 GHz grade, passed with ``--release``
+     - e977544
+     - GDS, whole sign-off
+     - +55.6 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 32,168 (sign-off's cell area plus the macros)
+   * - r26 release 1.3 of the 1.2 GHz grade, passed with ``--release``
+     - e977544
+     - GDS, whole sign-off
+     - +5.2 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 32,142 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -254,3 +272,4 @@ Records
    r22_eco_trial
    r23_g11_spares
    r24_g12_spares
+   r25_release
