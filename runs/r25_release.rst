@@ -47,8 +47,7 @@ had ended, beside r25's own checks)::
 passed: 16 chains shifted with 150 spare flip-flops on no chain, the four-state reset at 833.30 ps, the
 clock trees, SLVT 5.9% and hold buffers 2.38%, 1,575 of 1,575 spares at master, site and orientation at
 all 11 saved layouts (the resized spare failing), utilization of the L 65.9%, the router and slack gate, and
-the hold guard (+5.19 ps at most, rounded up to the guard of 6 ps). r26 took 85 minutes from the clean clone
-to the end of its own checks.
+the hold guard (+5.19 ps at most, rounded up to the guard of 6 ps). r26's sign-off and own checks took 86 minutes.
 
 Figures
 -------
