@@ -133,7 +133,8 @@ The controller holds ``rp_valid`` and the beat until ``rp_ready`` is high, sets 
 beat that the length gives, and does not interleave TLPs. After a reset of either ingress side, the engine
 discards beats until the next ``rp_sop``, so a TLP that was cut must be sent again from its first beat.
 Beats that the engine accepts in the first cycles of a core reset are discarded too, and ``rp_ready``
-rises a few ``pcie_clk`` cycles after both sides are out of reset.
+rises a few ``pcie_clk`` cycles after both sides are out of reset. The controller removes the TLP digest,
+which ``rp_data`` does not carry.
 
 Resets
 ~~~~~~
@@ -147,8 +148,9 @@ must tolerate the block's reset behaviour alone. A reset of one domain drops the
 domain on a clock edge, also without a transfer.
 
 Software waits for ``STATUS.core_ready`` (or simply for its first access to complete) after a core reset,
-and programs the slots and windows after a cfg reset, because slot valid bits, allowed-port masks and
-window enables are then 0.
+and programs the slots and windows and clears ``FAULT_LOG`` after a cfg reset, because slot valid bits,
+allowed-port masks and window enables are then 0, and a fault logged during the reset raised no interrupt.
+Until ``FAULT_LOG`` is cleared, every later fault meets a full log and raises none either.
 
 Walker
 ~~~~~~
@@ -170,6 +172,10 @@ Crossbar
 - An abort beat ends whatever TLP is open from this engine, whatever its ``xb_port`` says.
 - ``xb_valid`` can be low between beats of one TLP, and can fall without a transfer at a core reset.
   After that reset the first beat is an abort beat, which closes the TLP that was cut.
+- A TLP with td = 1 leaves without its digest, and the target port computes a new one, because the
+  address has changed.
+- The translated header is always in the 4DW form. The target port sends a request whose address is below
+  4 GB in the 3DW form.
 
 AXI4-Lite master
 ~~~~~~~~~~~~~~~~

@@ -333,7 +333,8 @@ A beat is transferred on the rising edge of ``core_clk`` at which ``xb_valid`` a
 high. While ``xb_valid`` is high and ``xb_ready`` is low, every ``xb_`` output holds. ``xb_valid`` falls
 without a transfer only when a core reset takes effect (see Resets). A TLP starts with a beat that has
 ``xb_sop`` set and ends with a beat that has ``xb_eop`` set. TLPs do not interleave, and ``xb_valid`` can
-be low between beats of one TLP when a write's later beats have not yet arrived.
+be low between beats of one TLP when a write's later beats have not yet arrived, or after a cycle with
+``xb_ready`` low, because the egress reads the payload with ``xb_ready`` registered.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +645,7 @@ either order. Responses are registered, and their latency is not specified.
    * - write to ``INV_CMD`` while a command is busy
      - SLVERR (10)
      - none
-   * - write to a read-only register
+   * - write of ``axi_wstrb`` 4'hF to a read-only register
      - OKAY (00)
      - none
 
@@ -833,7 +834,8 @@ may or may not include events of the same few cycles.
      - invalidation commands of kind 1 to 3 completed
 
 When the engine is idle, counter 4 equals counter 2, and counter 0 equals counters 1 and 2 plus the faults
-of kinds 1 and 2.
+of kinds 1 and 2, less the replays that fault with kind 1 after a cfg reset. Such a replay reads
+``SLOT_RID`` again at the slot lookup, so it is counted as a miss and again as a fault.
 
 Interrupts
 ~~~~~~~~~~
@@ -841,6 +843,9 @@ Interrupts
 ``IRQ_STATUS[0]`` is set when a fault is logged in an empty ``FAULT_LOG``, and ``IRQ_STATUS[1]`` when an
 invalidation command completes. ``cfg_irq`` is a cfg_clk register that takes the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, so it follows a change of either register one cfg_clk cycle later.
+
+A fault logged while the cfg domain is in reset sets no ``IRQ_STATUS[0]``, because the reset holds
+``IRQ_STATUS`` while ``FAULT_LOG`` keeps the fault.
 
 Invalidation
 ------------
@@ -912,7 +917,7 @@ domain's handshake outputs and one edge later on the rest of the domain.
      - AXI slave, ``CTRL``, ``INV_CMD``, ``INV_STATUS``, ``IRQ_ENABLE``, ``IRQ_STATUS``, slot valid bits,
        allowed-port masks, window enables, a pending invalidation request
      - The core keeps running. New headers fault as "no slot" until software programs the slots. A command
-       already running in the core completes
+       already running in the core completes without setting ``INV_STATUS.done`` or ``IRQ_STATUS[1]``
      - AXI ready from the fourth cfg_clk edge after release at the earliest
    * - pcie
      - ingress port registers, ingress FIFO (both sides)
@@ -962,9 +967,8 @@ Port behaviour in reset
   while their valid is low.
 - ``rp_ready`` is low while either the core or the pcie domain is in reset. It rises about five
   ``pcie_clk`` cycles after the pcie domain leaves reset and about four after the core domain does,
-  because the FIFO's write side clears only once it sees the read side held. Beats accepted in the first
-  two or three ``pcie_clk`` cycles of a core reset, before ``rp_ready`` falls, are discarded with the
-  FIFO. After any reset of the ingress FIFO, beats are accepted and discarded until the next beat with
+  because the FIFO's write side clears only once it sees the read side held. Beats accepted up to the sixth
+  ``pcie_clk`` edge after ``core_rst_n`` falls, before ``rp_ready`` falls, are discarded with the FIFO. After any reset of the ingress FIFO, beats are accepted and discarded until the next beat with
   ``rp_sop``.
 - After a core reset, ``rp_ready`` can be high during the start-up sweep until the FIFO holds 8 beats.
 - After a core reset, the first beat on ``xb_`` is one abort beat, and the first request on ``ptw_`` is a
@@ -1027,7 +1031,13 @@ to be free.
      - Slot valid bits, allowed-port masks and window enables are 0. Requests in flight may fault with
        kind 1, 5 or 6 (order free), and later ones fault as "no slot"
    * - fault log clear against a new fault in the same cycle
-     - The new fault is counted. Whether it is logged is free.
+     - The new fault is counted. Whether it is logged is free. If it is logged, ``IRQ_STATUS[0]`` is set.
+   * - ``IRQ_STATUS`` clear against a new event in the same cycle
+     - the bit stays set
+   * - core reset while the core runs a command that a cfg reset cleared
+     - the command ends with the reset and does not run again
+   * - walk answer with status fault against a miss on that page
+     - the miss joins the walk and faults with kind 3, or walks again (free)
    * - counter read against traffic
      - events of the cycles around the read may or may not be included
 
