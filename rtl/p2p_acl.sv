@@ -76,8 +76,8 @@ module p2p_acl
   logic                s5_any_window;
   logic                s5_port_ok;
   logic [PORT_W-1:0]   s5_window_port;
-  logic [11:0]         s5_offset;
-  logic                s5_memory;
+  logic [9:0]          s5_offset;
+  logic [11:0]         s5_byte_count;
   logic [6:0]          s5_lower_address;
   logic [HDR_W-1:0]    s5_translated_hdr;
   logic [HDR_W-1:0]    s5_completion_hdr;
@@ -178,6 +178,13 @@ module p2p_acl
     s5_win_port_ok <= s4_win_port_ok;
   end
 
+  // The completion fields are decoded from the header a stage ahead, so that the byte count adds no depth
+  // to the s5 paths into the scoreboard.
+  always_ff @(posedge clk) begin
+    s5_byte_count <= hdr_cpl_byte_count(s4_hdr);
+    s5_lower_address <= hdr_cpl_lower_address(s4_hdr);
+  end
+
   // lowest matching window wins
   always_comb begin
     for (int w = 0; w < NWIN; w++) begin
@@ -224,28 +231,25 @@ module p2p_acl
 
   // translated header, always 4dw
   assign s5_offset = hdr_is_4dw(s5_park_hdr)
-                     ? {s5_park_hdr[HDR_ADDR4_LO+9:HDR_ADDR4_LO], 2'b00}
-                     : {s5_park_hdr[HDR_ADDR3_LO+9:HDR_ADDR3_LO], 2'b00};
+                     ? s5_park_hdr[HDR_ADDR4_LO+9:HDR_ADDR4_LO]
+                     : s5_park_hdr[HDR_ADDR3_LO+9:HDR_ADDR3_LO];
 
   assign s5_translated_hdr = {
     s5_park_hdr[HDR_FMT_HI:HDR_FMT_LO+1],
     1'b1,
     s5_park_hdr[HDR_TYPE_HI:HDR_FIRST_BE_LO],
     s5_pa_page,
-    s5_offset[11:2],
+    s5_offset,
     hdr_ph(s5_park_hdr)
   };
 
   // unsupported request completion
-  assign s5_memory = (s5_park_hdr[HDR_TYPE_HI:HDR_TYPE_LO] == 5'b00000);
-  assign s5_lower_address = s5_memory ? s5_offset[6:0] : 7'd0;
-
   assign s5_completion_hdr = {
     FMT_3DW_NODATA,
     TYPE_CPL,
-    1'b0,
+    s5_park_hdr[HDR_T9],
     s5_park_hdr[HDR_TC_HI:HDR_TC_LO],
-    1'b0,
+    s5_park_hdr[HDR_T8],
     s5_park_hdr[HDR_ATTR2],
     4'b0000,
     s5_park_hdr[HDR_ATTR_HI:HDR_ATTR_LO],
@@ -254,7 +258,7 @@ module p2p_acl
     completer_id,
     CPL_STATUS_UR,
     1'b0,
-    12'd4,
+    s5_byte_count,
     hdr_rid(s5_park_hdr),
     hdr_tag(s5_park_hdr),
     1'b0,

@@ -39,8 +39,10 @@ package p2p_pkg;
   localparam int HDR_FMT_LO = 125;
   localparam int HDR_TYPE_HI = 124;
   localparam int HDR_TYPE_LO = 120;
+  localparam int HDR_T9 = 119;
   localparam int HDR_TC_HI = 118;
   localparam int HDR_TC_LO = 116;
+  localparam int HDR_T8 = 115;
   localparam int HDR_ATTR2 = 114;
   localparam int HDR_TD = 111;
   localparam int HDR_EP = 110;
@@ -118,6 +120,61 @@ package p2p_pkg;
 
   function automatic logic hdr_is_mwr(input logic [HDR_W-1:0] hdr);
     return hdr[HDR_FMT_HI:HDR_FMT_LO+1] == 2'b01 && hdr[HDR_TYPE_HI:HDR_TYPE_LO] == TYPE_MEM;
+  endfunction
+
+  // disabled bytes below the first enabled one, and above the last one
+  function automatic logic [1:0] be_leading(input logic [3:0] be);
+    logic [1:0] bytes;
+    if (be[0]) begin
+      bytes = 2'd0;
+    end else if (be[1]) begin
+      bytes = 2'd1;
+    end else if (be[2]) begin
+      bytes = 2'd2;
+    end else begin
+      bytes = {be[3], be[3]};
+    end
+    return bytes;
+  endfunction
+
+  function automatic logic [1:0] be_trailing(input logic [3:0] be);
+    logic [1:0] bytes;
+    if (be[3]) begin
+      bytes = 2'd0;
+    end else if (be[2]) begin
+      bytes = 2'd1;
+    end else if (be[1]) begin
+      bytes = 2'd2;
+    end else begin
+      bytes = 2'd3;
+    end
+    return bytes;
+  endfunction
+
+  // completion byte count: the bytes a read asks for, a one-dword read with no byte enabled counts 1
+  function automatic logic [11:0] hdr_cpl_byte_count(input logic [HDR_W-1:0] hdr);
+    logic [9:0]  length;
+    logic [3:0]  first_be;
+    logic [3:0]  end_be;
+    logic [2:0]  disabled;
+    logic [11:0] count;
+    length = hdr[HDR_LEN_HI:HDR_LEN_LO];
+    first_be = hdr[HDR_FIRST_BE_HI:HDR_FIRST_BE_LO];
+    end_be = (length == 10'd1) ? first_be : hdr[HDR_LAST_BE_HI:HDR_LAST_BE_LO];
+    disabled = {1'b0, be_leading(first_be)} + {1'b0, be_trailing(end_be)};
+    if (hdr_is_mrd(hdr)) begin
+      count = {length, 2'b00} - {9'd0, disabled};
+    end else begin
+      count = 12'd4;
+    end
+    return count;
+  endfunction
+
+  // completion lower address, zero but for a memory read
+  function automatic logic [6:0] hdr_cpl_lower_address(input logic [HDR_W-1:0] hdr);
+    logic [4:0] dword;
+    dword = hdr[HDR_FMT_LO] ? hdr[HDR_ADDR4_LO+4:HDR_ADDR4_LO] : hdr[HDR_ADDR3_LO+4:HDR_ADDR3_LO];
+    return hdr_is_mrd(hdr) ? {dword, be_leading(hdr[HDR_FIRST_BE_HI:HDR_FIRST_BE_LO])} : 7'd0;
   endfunction
 
   // byte address 63:0, upper half zero for 3dw

@@ -329,6 +329,39 @@ module tb_front;
     return hdr;
   endfunction
 
+  // completion fields of a refused memory read
+  function automatic int lowest_enabled(input logic [3:0] be);
+    for (int b = 0; b < 4; b++) begin
+      if (be[b]) begin
+        return b;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int highest_enabled(input logic [3:0] be);
+    for (int b = 3; b >= 0; b--) begin
+      if (be[b]) begin
+        return b;
+      end
+    end
+    return 0;
+  endfunction
+
+  // a multi-dword read with a last_be of 0000 counts its last dword as one byte
+  function automatic logic [11:0] read_byte_count(input logic [127:0] hdr);
+    int length;
+    int first;
+    int last;
+    length = (hdr[105:96] == 10'd0) ? 1024 : int'(hdr[105:96]);
+    first = lowest_enabled(hdr[67:64]);
+    if (length == 1) begin
+      return (hdr[67:64] == 4'd0) ? 12'd1 : 12'(highest_enabled(hdr[67:64]) - first + 1);
+    end
+    last = (hdr[71:68] == 4'd0) ? 0 : highest_enabled(hdr[71:68]);
+    return 12'(4 * length - first - (3 - last));
+  endfunction
+
   // reference verdict
   task automatic ref_verdict(input logic [127:0] hdr, input logic replay, input logic [51:0] rpl_pa,
                              input logic [1:0] rpl_perm, input logic rpl_fault, inout expect_t e);
@@ -417,7 +450,9 @@ module tb_front;
       e.hdr = '0;
       e.hdr[127:125] = 3'b000;
       e.hdr[124:120] = 5'b01010;
+      e.hdr[119] = hdr[119];
       e.hdr[118:116] = hdr[118:116];
+      e.hdr[115] = hdr[115];
       e.hdr[114] = hdr[114];
       e.hdr[109:108] = hdr[109:108];
       e.hdr[95:80] = completer_id;
@@ -425,7 +460,10 @@ module tb_front;
       e.hdr[75:64] = 12'd4;
       e.hdr[63:48] = hdr[95:80];
       e.hdr[47:40] = hdr[79:72];
-      e.hdr[38:32] = (kind == 5'd0) ? address[6:0] : 7'd0;
+      if (fmt[2:1] == 2'b00 && kind == 5'd0) begin
+        e.hdr[75:64] = read_byte_count(hdr);
+        e.hdr[38:32] = {address[6:2], 2'(lowest_enabled(hdr[67:64]))};
+      end
     end else begin
       e.port = port;
       e.hdr = hdr;
