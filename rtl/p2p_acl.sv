@@ -77,6 +77,7 @@ module p2p_acl
   logic                s5_port_ok;
   logic [PORT_W-1:0]   s5_window_port;
   logic [9:0]          s5_offset;
+  logic                s5_non_posted;
   logic [11:0]         s5_byte_count;
   logic [6:0]          s5_lower_address;
   logic [HDR_W-1:0]    s5_translated_hdr;
@@ -178,9 +179,10 @@ module p2p_acl
     s5_win_port_ok <= s4_win_port_ok;
   end
 
-  // The completion fields are decoded from the header a stage ahead, so that the byte count adds no depth
-  // to the s5 paths into the scoreboard.
+  // The completion and its fields are decoded from the header a stage ahead, so that the decode and the
+  // byte count add no depth to the s5 paths into the scoreboard.
   always_ff @(posedge clk) begin
+    s5_non_posted <= hdr_non_posted(s4_hdr);
     s5_byte_count <= hdr_cpl_byte_count(s4_hdr);
     s5_lower_address <= hdr_cpl_lower_address(s4_hdr);
   end
@@ -221,9 +223,9 @@ module p2p_acl
 
   assign s5_miss = s5_valid && (s5_early_fault == FAULT_NONE) && !s5_hit;
 
-  // a faulted request that carries data is dropped, anything else is answered
+  // a faulted non-posted request is answered, anything else is dropped
   assign s5_ur_completion = s5_valid
-                            && !hdr_has_data(s5_park_hdr)
+                            && s5_non_posted
                             && ((s5_early_fault != FAULT_NONE) || (s5_hit && !s5_port_ok));
 
   assign s5_port = s5_ur_completion ? home_port : s5_window_port;

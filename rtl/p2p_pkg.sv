@@ -81,7 +81,14 @@ package p2p_pkg;
   localparam logic [2:0] FMT_3DW_DATA = 3'b010;
   localparam logic [2:0] FMT_4DW_DATA = 3'b011;
   localparam logic [4:0] TYPE_MEM = 5'b00000;
+  localparam logic [4:0] TYPE_MEM_LOCKED = 5'b00001;
+  localparam logic [4:0] TYPE_IO = 5'b00010;
+  localparam logic [4:0] TYPE_CFG0 = 5'b00100;
+  localparam logic [4:0] TYPE_CFG1 = 5'b00101;
   localparam logic [4:0] TYPE_CPL = 5'b01010;
+  localparam logic [4:0] TYPE_FETCH_ADD = 5'b01100;
+  localparam logic [4:0] TYPE_SWAP = 5'b01101;
+  localparam logic [4:0] TYPE_CAS = 5'b01110;
   localparam logic [2:0] CPL_STATUS_UR = 3'b001;
 
   // header fields
@@ -122,6 +129,20 @@ package p2p_pkg;
     return hdr[HDR_FMT_HI:HDR_FMT_LO+1] == 2'b01 && hdr[HDR_TYPE_HI:HDR_TYPE_LO] == TYPE_MEM;
   endfunction
 
+  // requests that are answered: memory reads, locked reads, io and configuration requests, atomic operations
+  function automatic logic hdr_non_posted(input logic [HDR_W-1:0] hdr);
+    logic [2:0] fmt;
+    logic       answered;
+    fmt = hdr[HDR_FMT_HI:HDR_FMT_LO];
+    case (hdr[HDR_TYPE_HI:HDR_TYPE_LO])
+      TYPE_MEM, TYPE_MEM_LOCKED: answered = (fmt[2:1] == 2'b00);
+      TYPE_IO, TYPE_CFG0, TYPE_CFG1: answered = (fmt == FMT_3DW_NODATA) || (fmt == FMT_3DW_DATA);
+      TYPE_FETCH_ADD, TYPE_SWAP, TYPE_CAS: answered = (fmt[2:1] == 2'b01);
+      default: answered = 1'b0;
+    endcase
+    return answered;
+  endfunction
+
   // disabled bytes below the first enabled one, and above the last one
   function automatic logic [1:0] be_leading(input logic [3:0] be);
     logic [1:0] bytes;
@@ -151,7 +172,8 @@ package p2p_pkg;
     return bytes;
   endfunction
 
-  // completion byte count: the bytes a read asks for, a one-dword read with no byte enabled counts 1
+  // Completion byte count: the bytes a read asks for, a one-dword read with no byte enabled counting 1, and
+  // the operand size of an atomic operation, half the payload for a compare and swap.
   function automatic logic [11:0] hdr_cpl_byte_count(input logic [HDR_W-1:0] hdr);
     logic [9:0]  length;
     logic [3:0]  first_be;
@@ -164,6 +186,10 @@ package p2p_pkg;
     disabled = {1'b0, be_leading(first_be)} + {1'b0, be_trailing(end_be)};
     if (hdr_is_mrd(hdr)) begin
       count = {length, 2'b00} - {9'd0, disabled};
+    end else if (hdr[HDR_TYPE_HI:HDR_TYPE_LO] == TYPE_CAS) begin
+      count = {length == 10'd0, length, 1'b0};
+    end else if (hdr[HDR_TYPE_HI:HDR_TYPE_LO] == TYPE_FETCH_ADD || hdr[HDR_TYPE_HI:HDR_TYPE_LO] == TYPE_SWAP) begin
+      count = {length, 2'b00};
     end else begin
       count = 12'd4;
     end

@@ -348,6 +348,16 @@ module tb_front;
     return 0;
   endfunction
 
+  // non-posted requests, which a fault answers with a completion
+  function automatic logic answered(input logic [2:0] fmt, input logic [4:0] kind);
+    case (kind)
+      5'b00000, 5'b00001: return fmt == 3'b000 || fmt == 3'b001;
+      5'b00010, 5'b00100, 5'b00101: return fmt == 3'b000 || fmt == 3'b010;
+      5'b01100, 5'b01101, 5'b01110: return fmt == 3'b010 || fmt == 3'b011;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // a multi-dword read with a last_be of 0000 counts its last dword as one byte
   function automatic logic [11:0] read_byte_count(input logic [127:0] hdr);
     int length;
@@ -441,7 +451,7 @@ module tb_front;
     end
 
     e.miss = found && e.supported && !(replay && rpl_fault) && !hit;
-    e.ur = e.fault != 3'd0 && !fmt[1];
+    e.ur = e.fault != 3'd0 && answered(fmt, kind);
     e.check_port = e.ur || (e.fault == 3'd0 && hit);
     e.check_hdr = e.check_port;
 
@@ -463,6 +473,10 @@ module tb_front;
       if (fmt[2:1] == 2'b00 && kind == 5'd0) begin
         e.hdr[75:64] = read_byte_count(hdr);
         e.hdr[38:32] = {address[6:2], 2'(lowest_enabled(hdr[67:64]))};
+      end else if (kind == 5'b01100 || kind == 5'b01101) begin
+        e.hdr[75:64] = 12'(4 * ((hdr[105:96] == 10'd0) ? 1024 : int'(hdr[105:96])));
+      end else if (kind == 5'b01110) begin
+        e.hdr[75:64] = 12'(2 * ((hdr[105:96] == 10'd0) ? 1024 : int'(hdr[105:96])));
       end
     end else begin
       e.port = port;
