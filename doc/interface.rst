@@ -376,8 +376,57 @@ TLP.
 Unsupported-request completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A faulted TLP that carries no data (fmt[1] = 0) is answered with one completion beat. It has ``xb_sop``
-and ``xb_eop`` set, ``xb_data`` = 0 and ``xb_port`` = ``CTRL.home_port``. The header is a 3DW Cpl.
+A faulted non-posted request is answered with one completion beat, and its data beats, if any, are
+discarded. It has ``xb_sop`` and ``xb_eop`` set, ``xb_data`` = 0 and ``xb_port`` = ``CTRL.home_port``. The
+header is a 3DW Cpl. The answered requests are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - request
+     - fmt
+     - type
+     - byte count
+   * - MRd
+     - 000, 001
+     - 00000
+     - as for a successful completion, see below
+   * - MRdLk
+     - 000, 001
+     - 00001
+     - 4
+   * - IORd, IOWr
+     - 000, 010
+     - 00010
+     - 4
+   * - CfgRd0, CfgWr0
+     - 000, 010
+     - 00100
+     - 4
+   * - CfgRd1, CfgWr1
+     - 000, 010
+     - 00101
+     - 4
+   * - FetchAdd, Swap
+     - 010, 011
+     - 01100, 01101
+     - the operand size, length x 4
+   * - CAS
+     - 010, 011
+     - 01110
+     - the operand size, length x 2
+
+Every other faulted TLP is dropped without a completion: posted requests (MWr, Msg, MsgD), completions,
+TLP prefixes, IO and configuration requests in the 4DW form, AtomicOps without data and every reserved
+encoding.
+
+The byte count of an MRd is the number of bytes that the read asks for, as the PCIe Base Specification
+counts them for a successful completion. A one-DW read counts from the lowest to the highest enabled byte
+of first_be, and a first_be of 0000 counts 1. A longer read counts length x 4, less the disabled bytes
+below the lowest enabled byte of first_be and above the highest enabled byte of last_be. A count of 4096
+is sent as 0. The lower address of an MRd is ``{address[6:2], a}``, where a is 00 for a first_be of 0000
+or xxx1, 01 for xx10, 10 for x100 and 11 for 1000.
 
 .. list-table::
    :header-rows: 1
@@ -389,8 +438,8 @@ and ``xb_eop`` set, ``xb_data`` = 0 and ``xb_port`` = ``CTRL.home_port``. The he
    * - fmt, type
      - 127:125, 124:120
      - 000, 01010
-   * - tc, attr
-     - 118:116, {114, 109:108}
+   * - tc, attr, tag bits 9 and 8
+     - 118:116, {114, 109:108}, 119 and 115
      - copied from the request
    * - other DW0 bits
      -
@@ -406,7 +455,7 @@ and ``xb_eop`` set, ``xb_data`` = 0 and ``xb_port`` = ``CTRL.home_port``. The he
      - 0
    * - byte count
      - 75:64
-     - 4
+     - from the table above
    * - requester_id
      - 63:48
      - copied from the request
@@ -418,12 +467,10 @@ and ``xb_eop`` set, ``xb_data`` = 0 and ``xb_port`` = ``CTRL.home_port``. The he
      - 0
    * - lower address
      - 38:32
-     - {address[6:2], 00} for a request of type 00000, else 0
+     - for an MRd as above, else 0
    * - DW3
      - 31:0
      - 0
-
-A faulted TLP that carries data (fmt[1] = 1) is dropped without a completion.
 
 Walker link
 -----------
@@ -566,9 +613,9 @@ The first check that applies gives the fault kind.
      - port
      - the target port is not allowed for the slot
 
-Code 0 means no fault. Kinds 4 to 6 apply only to a translated request. A faulted TLP that carries data
-is dropped in its place in the order, and its beats are discarded. Every other faulted TLP is answered
-with an unsupported-request completion, released in order like a read. Every fault is counted. The first
+Code 0 means no fault. Kinds 4 to 6 apply only to a translated request. A faulted non-posted request
+is answered with an unsupported-request completion, released in order like a read. Every other faulted
+TLP is dropped in its place in the order, and its beats are discarded. Every fault is counted. The first
 fault is held in ``FAULT_LOG`` until software clears it.
 
 Order
