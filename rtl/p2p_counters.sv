@@ -116,9 +116,11 @@ module p2p_counters
   end
 
   // first fault log
-  // fault_clear lasts one cfg cycle, two core cycles, so only its first core cycle clears.
+  // fault_clear lasts one cfg cycle, two core cycles, so only its first core cycle clears. That cycle never
+  // ends on a cfg_clk edge. A fault in it is counted but not logged, so the cfg side always samples the
+  // empty log and sees the next fault logged as a rise of fault_valid.
   assign clear_pulse = fault_clear & ~clear_q;
-  assign capture = report_valid & (~fault_valid | clear_pulse);
+  assign capture = report_valid & ~fault_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -243,6 +243,22 @@ module counters_tb;
     report_fault(2);
     check_log(1'b1, 2, "after clear, new fault");
 
+    // a fault in the first clear cycle is not logged, so the log reads empty
+    @(negedge clk);
+    fault_in_valid = 1'b1;
+    fault_in_kind = 3'd4;
+    fault_in_slot = 4'd5;
+    fault_in_rid = 16'(4 * 257);
+    fault_in_page = 52'(4) << 30 | 52'(4);
+    @(negedge clk);
+    fault_in_valid = 1'b0;
+    fault_clear = 1'b1;
+    repeat (2) @(negedge clk);
+    fault_clear = 1'b0;
+    check_log(1'b0, 0, "fault in the first clear cycle");
+    report_fault(3);
+    check_log(1'b1, 3, "after a fault in the first clear cycle");
+
     // reset clears everything
     @(negedge clk);
     rst = 1'b1;
