@@ -309,6 +309,7 @@ module helmsley_p2p
     .rst_hs         (cfg_rst_hs),
     .rst            (cfg_rst),
     .scan_en        (scan_en),
+    .core_rst_hs    (core_rst_hs),
     .core_ready     (core_ready),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),

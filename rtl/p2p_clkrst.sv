@@ -37,7 +37,9 @@ module p2p_clkrst (
   );
 
   // reset synchronizers
-  p2p_reset_sync u_core_reset (
+  p2p_reset_sync #(
+    .STAGES (5)
+  ) u_core_reset (
     .clk       (core_root_clk),
     .test_mode (test_mode),
     .rst_n_in  (core_rst_n),

@@ -5,6 +5,7 @@ module p2p_csr
   input  logic                     rst_hs,
   input  logic                     rst,
   input  logic                     scan_en,
+  input  logic                     core_rst_hs,
   input  logic                     core_ready,
 
   input  logic                     axi_awvalid,
@@ -163,14 +164,16 @@ module p2p_csr
   end
 
   // write response and ready
+  // The readies fall from the core's handshake reset, which is ahead of its logic reset far enough that
+  // an access taken at the same edge still reads and writes the core out of reset.
   always_ff @(posedge clk) begin
     if (rst_hs) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
     end else begin
-      axi_awready <= core_ready & ~rst & ~aw_full_next & ~b_valid_next;
-      axi_wready <= core_ready & ~rst & ~w_full_next & ~b_valid_next;
+      axi_awready <= core_ready & ~core_rst_hs & ~rst & ~aw_full_next & ~b_valid_next;
+      axi_wready <= core_ready & ~core_rst_hs & ~rst & ~w_full_next & ~b_valid_next;
       axi_bvalid <= b_valid_next;
     end
   end
@@ -464,7 +467,7 @@ module p2p_csr
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
-      axi_arready <= core_ready & ~rst & ~ar_handshake & ~r_valid_next;
+      axi_arready <= core_ready & ~core_rst_hs & ~rst & ~ar_handshake & ~r_valid_next;
       axi_rvalid <= r_valid_next;
     end
   end

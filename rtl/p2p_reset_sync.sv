@@ -1,4 +1,6 @@
-module p2p_reset_sync (
+module p2p_reset_sync #(
+  parameter int STAGES = 3
+) (
   input  logic clk,
   input  logic test_mode,
   input  logic rst_n_in,
@@ -10,6 +12,8 @@ module p2p_reset_sync (
   logic sync_stage1;
   logic sync_stage2;
   logic sync_stage3;
+  logic sync_stage4;
+  logic sync_stage5;
 
   always_ff @(posedge clk) begin
     sync_stage1 <= rst_n_in;
@@ -17,8 +21,20 @@ module p2p_reset_sync (
     sync_stage3 <= sync_stage2;
   end
 
-  // handshake registers leave reset one edge ahead of the rest
-  assign rst_hs = ~sync_stage2 & ~test_mode;
-  assign rst = ~sync_stage3 & ~test_mode;
+  // Five stages hold the logic two edges longer behind handshakes that stop from the second stage, so
+  // that a cfg_clk transfer taken before its ready falls still meets the logic out of reset.
+  if (STAGES == 5) begin : g_five
+    always_ff @(posedge clk) begin
+      sync_stage4 <= sync_stage3;
+      sync_stage5 <= sync_stage4;
+    end
+  end else begin : g_three
+    assign sync_stage4 = sync_stage2;
+    assign sync_stage5 = sync_stage3;
+  end
+
+  // handshake registers enter reset from the second stage and leave it one edge ahead of the rest
+  assign rst_hs = ~(sync_stage2 & sync_stage4) & ~test_mode;
+  assign rst = ~sync_stage5 & ~test_mode;
 
 endmodule

@@ -32,7 +32,8 @@ reason = "scan registers are swapped in after the floorplan and stitched after g
 top = "p2p_tb"
 files = ["tb/p2p_tb_pkg.sv", "tb/p2p_tb_axi.sv", "tb/p2p_tb_crossbar.sv", "tb/p2p_tb_reset_monitor.sv",
          "tb/p2p_tb_root_port.sv", "tb/p2p_tb_walker.sv", "tb/p2p_tb.sv"]
-plusargs = ["+test=invalidate", "+test=high_row", "+test=startup_command", "+test=fault_clear_irq"]
+plusargs = ["+test=invalidate", "+test=high_row", "+test=startup_command",
+            "+test=fault_clear_irq", "+test=axi_core_reset"]
 
 # ports that the locked limits leave open, at the budgets of the integration notes
 [[timing.port]]
