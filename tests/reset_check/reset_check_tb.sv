@@ -7,7 +7,7 @@ module reset_check_tb;
   localparam int CFG_AFTER_CORE_CYCLES = 40;
   localparam int RUN_AFTER_CORE_CYCLES = 420;
   localparam int TAKE_EDGES = 4;
-  localparam int PHASE_EDGES = 3;
+  localparam int PHASE_EDGES = 5;
 
   logic              core_clk = 1'b0;
   logic              pcie_clk = 1'b0;
@@ -112,7 +112,7 @@ module reset_check_tb;
 
   // when each reset has acted
   // The core and pcie resets act on the fourth edge of their clocks. The divider, and so cfg_phase, is known
-  // from the third core edge after the core reset ends, and cfg_clk rises at the end of each core cycle with
+  // from the fifth core edge after the core reset ends, and cfg_clk rises at the end of each core cycle with
   // cfg_phase high, so the cfg reset acts on the fourth of those edges.
   bit core_armed = 1'b0;
   bit pcie_armed = 1'b0;

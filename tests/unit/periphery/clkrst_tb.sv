@@ -111,6 +111,34 @@ module clkrst_tb;
     repeat (40) @(posedge core_clk);
     checking = 1'b0;
 
+    // core reset stages: handshakes from the second edge, logic from the fifth, released one edge apart
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    for (int count = 1; count <= 8; count++) begin
+      @(posedge core_clk);
+      #1;
+      if (core_rst_hs != (count >= 2) || core_rst != (count >= 5)) begin
+        $display("ERROR: core edge %0d after the reset fell, core_rst_hs %b core_rst %b", count, core_rst_hs,
+                 core_rst);
+        errors++;
+      end
+    end
+    repeat (10) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    for (int count = 1; count <= 8; count++) begin
+      @(posedge core_clk);
+      #1;
+      if (core_rst_hs != (count < 4) || core_rst != (count < 5)) begin
+        $display("ERROR: core edge %0d after the reset rose, core_rst_hs %b core_rst %b", count, core_rst_hs,
+                 core_rst);
+        errors++;
+      end
+    end
+    checking = 1'b1;
+    repeat (40) @(posedge core_clk);
+    checking = 1'b0;
+
     // shift mode runs every root on scan_clk with resets inactive
     test_mode = 1'b1;
     core_rst_n = 1'b0;

@@ -9,6 +9,7 @@ module csr_tb;
   // the register block runs on cfg_clk, core_clk divided by two
   core_clock #(.DIVIDE(2)) u_cfg_clock (.clk(clk));
 
+  logic         core_rst_hs = 1'b0;
   logic         core_ready = 1'b0;
   logic         axi_awvalid = 1'b0;
   logic         axi_awready;
@@ -57,6 +58,7 @@ module csr_tb;
     .rst_hs         (rst_hs),
     .rst            (rst),
     .scan_en        (1'b0),
+    .core_rst_hs    (core_rst_hs),
     .core_ready     (core_ready),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
@@ -303,6 +305,27 @@ module csr_tb;
     read_expect(12'h008, 32'h0000_0001, OKAY);
     walker_flushed = 1'b1;
     read_expect(12'h008, 32'h0000_0003, OKAY);
+
+    // the core's handshake reset holds every ready low while core_ready is still high
+    @(negedge clk);
+    core_rst_hs = 1'b1;
+    stall_cycles = 0;
+    repeat (10) begin
+      @(posedge clk);
+      #1;
+      if (axi_awready || axi_wready || axi_arready) begin
+        stall_cycles++;
+      end
+    end
+    if (stall_cycles != 0) begin
+      fail("ready in the core's handshake reset");
+    end
+    @(negedge clk);
+    core_rst_hs = 1'b0;
+    repeat (2) @(negedge clk);
+    if (!axi_awready || !axi_wready || !axi_arready) begin
+      fail("ready still low after the core's handshake reset");
+    end
     read_expect(12'h004, 32'h0000_0000, OKAY);
 
     // control register, every channel order
