@@ -754,13 +754,14 @@ module helmsley_p2p
   );
 
   // hit latency bound: a header read from an idle engine reaches the port register in nine cycles
+  // The check stops with the handshake reset, which clears the port register three edges before the logic.
   logic                hit_check_quiet;
   logic                hit_check_armed;
   logic [3:0]          hit_check_age;
   logic [SB_IDX_W-1:0] hit_check_idx;
 
   always_ff @(posedge core_root_clk) begin
-    if (core_rst) begin
+    if (core_rst || core_rst_hs) begin
       hit_check_quiet <= 1'b0;
       hit_check_armed <= 1'b0;
       hit_check_age <= '0;

@@ -164,8 +164,8 @@ module p2p_csr
   end
 
   // write response and ready
-  // The readies fall from the core's handshake reset, which is ahead of its logic reset far enough that
-  // an access taken at the same edge still reads and writes the core out of reset.
+  // The readies also fall from the core's handshake reset, three core edges ahead of its logic reset, so
+  // that a read taken at the edge where they fall still returns the core's values from before the reset.
   always_ff @(posedge clk) begin
     if (rst_hs) begin
       axi_awready <= 1'b0;
