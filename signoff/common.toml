@@ -34,7 +34,9 @@ files = ["tb/p2p_tb_pkg.sv", "tb/p2p_tb_axi.sv", "tb/p2p_tb_crossbar.sv", "tb/p2
          "tb/p2p_tb_root_port.sv", "tb/p2p_tb_walker.sv", "tb/p2p_tb.sv"]
 plusargs = ["+test=invalidate", "+test=high_row", "+test=startup_command",
             "+test=ur_fields",
-            "+test=ur_kinds"]
+            "+test=ur_kinds",
+            "+test=fault_clear_irq",
+            "+test=axi_core_reset"]
 
 # ports that the locked limits leave open, at the budgets of the integration notes
 [[timing.port]]
