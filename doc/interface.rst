@@ -985,7 +985,7 @@ Minimum lengths
      - what it must clear
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - its three-stage synchronizer, the two-stage crossing into ``pcie_clk`` and the write side of the
+     - its five-stage synchronizer, the two-stage crossing into ``pcie_clk`` and the write side of the
        ingress FIFO
    * - ``cfg_rst_n``
      - 16 cfg_clk cycles (32 ``core_clk`` cycles)
@@ -1008,6 +1008,13 @@ Port behaviour in reset
   rising edge of its clock after the reset input falls at the latest, and stay low until the domain is
   out of reset. The first transfer after a reset can happen at the fourth rising edge after the reset
   input rises, at the earliest. No port accepts a transfer while the logic behind it is in reset.
+- ``axi_awready``, ``axi_wready`` and ``axi_arready`` also fall with a core reset. They are low from the
+  fifth ``core_clk`` rising edge after ``core_rst_n`` falls at the latest, and from the third or the
+  fourth, by the phase of cfg_clk, when the synchronizer takes the fall at the first edge. The core logic
+  takes the reset at the sixth edge, or the seventh at the latest. An access taken up to the edge at
+  which the readies fall meets the core as it was before the reset: a read returns the values from before
+  it, and a write acts as one written just before the reset. Every later access waits until the start-up
+  sweep is done.
 - A valid output can fall without a transfer when its domain's reset takes effect. A transfer completed
   in the edges before that counts.
 - Data outputs (``xb_hdr``, ``xb_data``, ``xb_port``, ``ptw_req``, ``axi_rdata``) have no defined value
@@ -1015,7 +1022,8 @@ Port behaviour in reset
 - ``rp_ready`` is low while either the core or the pcie domain is in reset. It rises about five
   ``pcie_clk`` cycles after the pcie domain leaves reset and about four after the core domain does,
   because the FIFO's write side clears only once it sees the read side held. Beats accepted up to the sixth
-  ``pcie_clk`` edge after ``core_rst_n`` falls, before ``rp_ready`` falls, are discarded with the FIFO. After any reset of the ingress FIFO, beats are accepted and discarded until the next beat with
+  ``pcie_clk`` edge after ``core_rst_n`` falls, before ``rp_ready`` falls, are discarded with the FIFO.
+  After any reset of the ingress FIFO, beats are accepted and discarded until the next beat with
   ``rp_sop``.
 - After a core reset, ``rp_ready`` can be high during the start-up sweep until the FIFO holds 8 beats.
 - After a core reset, the first beat on ``xb_`` is one abort beat, and the first request on ``ptw_`` is a

@@ -71,10 +71,18 @@ Resets
 ------
 
 Each domain has its own active-low reset input (``core_rst_n``, ``cfg_rst_n``, ``pcie_rst_n``). Clocks run
-during every reset. Each reset passes through a three-stage synchronizer in its own domain. The second
-stage resets the domain's handshake output registers (every ready and valid, and every valid that crosses
-into another unit's handshake), and the third stage resets the rest, one edge later. No transfer is then
-accepted by logic in reset, and no output changes except on a clock edge. In shift, ``test_mode`` holds
+during every reset. Each reset passes through a synchronizer in its own domain, of three stages for the cfg
+and pcie resets and five for the core reset. The second stage resets the domain's handshake output
+registers (every ready and valid, and every valid that crosses into another unit's handshake), and the
+last stage resets the rest, one edge later for cfg and pcie and three edges later for the core. The
+handshake registers leave reset one edge ahead of the rest. No transfer is then accepted by logic in
+reset, and no output changes except on a clock edge.
+
+The AXI4-Lite readies are cfg_clk registers, and they also fall from the core's second stage. A cfg_clk
+edge can come one or two core edges after that stage, and a read returns the register file's values one
+cfg_clk cycle after its handshake. The core logic therefore takes its reset two edges after those of
+cfg and pcie, so that a read taken at the last edge before the readies fall still returns the core's
+values from before the reset. In shift, ``test_mode`` holds
 the synchronized resets inactive.
 
 Only control state is reset, synchronously: valid bits, pointers, state machines, counters and credit
