@@ -220,8 +220,8 @@ $(HANDOFF)/helmsley_p2p.lef: $(FLOW_BUILD)/stamps/handoff_lef
 	$(call run_layout,flow/handoff_abstract.tcl,HANDOFF_LEF=$@,handoff_lef)
 
 # constraints
-# One file for each mode and corner, written with the port references of the routed layout resolved, so that it
-# reads without the sign-off helper. The register nearest the mean clock arrival is chosen by plain OpenROAD on
+# One file for each mode and corner, written with the port references of the routed layout resolved and the
+# grade's core_clk period as a number, so that it reads without the sign-off helper or CORE_PERIOD_PS. The register nearest the mean clock arrival is chosen by plain OpenROAD on
 # the final DEF with the corner alone loaded, as sign-off chooses it in its session for that corner.
 define handoff_sdc_rules
 $(FLOW_BUILD)/stamps/handoff_sdc_$(2)_$(3): $(FLOW_BUILD)/13_final.odb FORCE

@@ -23,7 +23,11 @@ set stream [open $source_sdc]
 set lines [split [read $stream] \n]
 close $stream
 
-set output [list "# $source_sdc for the routed layout, with each port reference resolved to a register pin"]
+# the grade's period, as the flow's constraints read it
+set period $::env(CORE_PERIOD_PS)
+if {![string is double -strict $period]} { error "CORE_PERIOD_PS is '$period', not a period in ps" }
+
+set output [list "# $source_sdc for the routed layout at a core_clk period of $period ps, with each port reference resolved to a register pin"]
 set references {}
 set command ""
 foreach line $lines {
@@ -36,6 +40,16 @@ foreach line $lines {
     if {[regexp {^\s*source\s+\S*sdc\.tcl$} $text]} continue
     if {[regexp {^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{(.*)\}$} $text -> body]} {
         foreach body_line [split [string trim $body] \n] { lappend output [string trim $body_line] }
+        continue
+    }
+
+    # speed grade
+    # The hand-off files are read with nothing set, so the period the build used stands in for the
+    # environment read, and the guard on it goes.
+    if {[regexp {^if \{!\[info exists ::env\(CORE_PERIOD_PS\)\].*\{\s*error [^\n]*\s*\}$} $text]} continue
+    if {[regexp {^set (\w+) \$::env\(CORE_PERIOD_PS\)$} $text -> name]} {
+        lappend output "set $name $period"
+        puts "$name: $period ps"
         continue
     }
 
@@ -82,7 +96,7 @@ foreach line $lines {
 }
 
 set result [string trimright [join $output \n]]
-foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built shift_case_pins {\{\*\}} {^\s*source\s}} {
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built shift_case_pins {\{\*\}} {^\s*source\s} {::env} {env\(}} {
     if {[regexp -line -- $pattern $result]} { error "'$pattern' is left in the constraints of $source_sdc" }
 }
 
