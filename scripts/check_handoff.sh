@@ -93,7 +93,7 @@ declare -A items=(
     [lef]="size|signal pins|supply pins|notch|pins outside the notch"
     [gds]="top|instances|layers"
     [netlist]="netlist|scan chains"
-    [timing]="spef|slack setup|slack hold"
+    [timing]="sdc|spef|slack setup|slack hold"
     [liberty]="ports|setup arcs|hold arcs|out arcs|setup margin|clock-to-output"
 )
 for log in "$work"/*.log; do

@@ -37,7 +37,13 @@ if {$phase eq "block"} {
         uplevel 1 [list ::readback_create_generated_clock {*}$args]
     }
     set generated_from {}
-    read_sdc $model_sdc
+
+    # the constraints as an integrator reads them, with no grade period
+    unset -nocomplain ::env(CORE_PERIOD_PS) ::core_period
+    if {[catch {read_sdc $model_sdc} message]} {
+        fail "constraints: the func constraints stop when read on their own: $message"
+        exit 1
+    }
 
     set source_clock {}
     foreach clock [all_clocks] {

@@ -16,10 +16,23 @@ foreach lib [concat [set ${corner}_libs] $macro_libs] { read_liberty $lib }
 read_verilog $handoff/helmsley_p2p.v
 link_design helmsley_p2p
 read_spef $handoff/helmsley_p2p_$corner.spef
-# The driver reads the lines between these two marks for warnings and errors.
+
+# constraints on their own
+# The flow's settings above need the grade's period, and an integrator's session has none, so it is taken out
+# of the environment and the settings before the file is read. A file that still reads it must stop here. The
+# driver reads the lines between the two marks for warnings and errors.
+unset -nocomplain ::env(CORE_PERIOD_PS) ::core_period
 puts "check: reading $handoff/helmsley_p2p_${mode}_$corner.sdc"
-read_sdc $handoff/helmsley_p2p_${mode}_$corner.sdc
+if {[catch {read_sdc $handoff/helmsley_p2p_${mode}_$corner.sdc} message]} {
+    verdict 0 sdc "the constraints stop when read on their own: $message"
+    exit 1
+}
 puts "check: read $handoff/helmsley_p2p_${mode}_$corner.sdc"
+set periods {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} { lappend periods [format "%s %g" [get_name $clock] [get_property $clock period]] }
+}
+verdict 1 sdc "read with nothing set, periods [join $periods {, }] ps"
 
 # parasitics
 # A driver without parasitics passes only where its net has no load: the SRAM outputs that the logic leaves
