@@ -321,7 +321,8 @@ hold-guard: $(FLOW_BUILD)/13_final.odb $(FLOW_BUILD)/final/final.spef hold-guard
 # read-back
 # Every view is read back in sessions of its own and held to the layout and the flow's final slack. The bad
 # views come first: a SPEF with one loaded net left out, shift constraints that hold the clock gates' test
-# enables by case analysis at the ports, and an abstract with one pin left out must each fail.
+# enables by case analysis at the ports, func constraints that still read the grade's period from the
+# environment, and an abstract with one pin left out must each fail.
 HANDOFF_CHECK := $(FLOW_BUILD)/checks/handoff
 
 define handoff_bad_case
@@ -338,6 +339,7 @@ endef
 check-handoff: $(HANDOFF_FILES) $(FINAL_SLACK_FILES)
 	$(call handoff_bad_case,spef_cut_net,$(HANDOFF)/helmsley_p2p_slow.spef,CHECK_CORNERS=slow CHECK_MODES=func CHECK_PARTS=timing,^FAIL spef func slow: 1 loaded nets)
 	$(call handoff_bad_case,sdc_case_ports,$(HANDOFF)/helmsley_p2p_shift_fast.sdc,CHECK_CORNERS=fast CHECK_MODES=shift CHECK_PARTS=timing,^FAIL clock edges shift fast:)
+	$(call handoff_bad_case,sdc_period_env,$(HANDOFF)/helmsley_p2p_func_slow.sdc,CHECK_CORNERS=slow CHECK_MODES=func CHECK_PARTS=timing,^FAIL sdc func slow: the constraints stop when read on their own: .*CORE_PERIOD_PS is not set)
 	$(call handoff_bad_case,lef_cut_pin,$(HANDOFF)/helmsley_p2p.lef,CHECK_PARTS=lef,^FAIL lef signal pins: 1641 in the LEF)
 	bash scripts/check_handoff.sh $(HANDOFF) $(FLOW_BUILD) $(HANDOFF_CHECK)/views
 
