@@ -254,11 +254,12 @@ runs shared the machine.
        ``write_timing_model``, in a session per corner
 
 The constraints in constraints/ stay the source. They read the sign-off helper that defines
-``at_mean_arrival`` and set propagated clocks only when ``::clock_tree_built`` is 1. In the hand-off copies
-the helper is not read, the clocks are propagated, and each port budget names the register clock pin that
-``at_mean_arrival`` chose: the register nearest the mean clock arrival at every corner at once. Those pins
-exist in the netlist only, so the files serve timing of the netlist with its SPEF. A top that uses the
-timing models constrains the block's ports itself.
+``at_mean_arrival``, take the core_clk period from ``CORE_PERIOD_PS`` and set propagated clocks only when
+``::clock_tree_built`` is 1. In the hand-off copies the helper is not read, the period is the number that
+the build used (909.09 ps or 833.3 ps), the clocks are propagated, and each port budget names the register
+clock pin that ``at_mean_arrival`` chose: the register nearest the mean clock arrival at every corner at
+once. Those pins exist in the netlist only, so the files serve timing of the netlist with its SPEF. A top
+that uses the timing models constrains the block's ports itself.
 
 An extraction that leaves out a net with a load fails its corner, and the incomplete file is kept beside
 the view as a ``.part`` file. A net without a load and without wires may be left out. The kit's
@@ -279,9 +280,10 @@ Read-back
 
 ``make check-handoff`` reads every view back in fresh sessions, other than those that wrote them, and
 fails on a missing view, a session that stops, a verdict that is missing, a view read with warnings or
-errors, or a mismatch. It first runs three bad views, which the scripts in tests/cases make from the good
-ones (a SPEF with the parasitics of one loaded net left out, shift constraints with the case analysis on
-the ports, and an abstract with one signal pin left out), and each must fail.
+errors, or a mismatch. The SDC files are read with ``CORE_PERIOD_PS`` unset. It first runs four bad views,
+which the scripts in tests/cases make from the good ones (a SPEF with the parasitics of one loaded net left
+out, shift constraints with the case analysis on the ports, func constraints that read the grade's period
+from the environment, and an abstract with one signal pin left out), and each must fail.
 
 .. list-table::
    :header-rows: 1
