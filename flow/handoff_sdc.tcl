@@ -47,6 +47,14 @@ foreach line $lines {
     # The hand-off files are read with nothing set, so the period the build used stands in for the
     # environment read, and the guard on it goes.
     if {[regexp {^if \{!\[info exists ::env\(CORE_PERIOD_PS\)\].*\{\s*error [^\n]*\s*\}$} $text]} continue
+    if {[regexp {^# CORE_PERIOD_PS is } $text]} {
+        lappend output "# core_period is the grade's core_clk period in ps, rounded down."
+        continue
+    }
+    if {[regexp {^# variable, the flow from its settings\. (.*)$} $text -> rest]} {
+        lappend output "# $rest"
+        continue
+    }
     if {[regexp {^set (\w+) \$::env\(CORE_PERIOD_PS\)$} $text -> name]} {
         lappend output "set $name $period"
         puts "$name: $period ps"
@@ -96,7 +104,7 @@ foreach line $lines {
 }
 
 set result [string trimright [join $output \n]]
-foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built shift_case_pins {\{\*\}} {^\s*source\s} {::env} {env\(}} {
+foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built shift_case_pins {\{\*\}} {^\s*source\s} {::env} {env\(} CORE_PERIOD_PS} {
     if {[regexp -line -- $pattern $result]} { error "'$pattern' is left in the constraints of $source_sdc" }
 }
 
