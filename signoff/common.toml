@@ -77,11 +77,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # crossings
-# Scan chains end on ingress rows, data or header registers as the stitch by location falls on each layout;
-# that output moves data in shift only.
+# Scan chains end on registers of the ingress unit as the stitch by location falls on each layout (rows,
+# port registers, pointers, second synchronizer stages); that output moves data in shift only. No chain holds
+# a first synchronizer stage (flow/settings.tcl, scan_exclude).
 [[crossing]]
 scheme = "other"
-from = ["u_ingress.g_row[*].*_q"]
+from = ["u_ingress.*"]
 to = ["scan_out"]
 reason = "scan_out carries data only in shift, where every register runs on scan_clk"
 
