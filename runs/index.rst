@@ -8,8 +8,7 @@ that stage before any hold repair. r05 and r06 give the sign-off command's worst
 corner on extracted parasitics. Overflow and router DRC count are empty until routing runs. Area is the cell and
 macro area that the placement stage reports; for r05 it is sign-off's cell area (fill and taps left
 out) plus the macros. runs/signoff.csv holds the figures that ``make signoff`` recorded (``signoff run --record``), as the
-sign-off command wrote them: the 1.1 GHz grade's rows from r23, with its bench figures renewed on the bench of
-r24, and the 1.2 GHz grade's from r24.
+sign-off command wrote them: the 1.1 GHz grade's rows from r27 and the 1.2 GHz grade's from r28.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +239,15 @@ r24, and the 1.2 GHz grade's from r24.
      - 0
      - 0
      - 32,142 (sign-off's cell area plus the macros)
+   * - r27 whole sign-off of the 1.1 GHz grade after the interface repairs, recorded
+     - ab7ed7c
+     - GDS, whole sign-off
+     - +38.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 32,142 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -273,3 +281,4 @@ Records
    r23_g11_spares
    r24_g12_spares
    r25_release
+   r27_g11_repair
