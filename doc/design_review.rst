@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, in three inde
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
 PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The plan of the spare cells and the first ECO
-gave ECO-1 to ECO-5. The fixes are in the plan and the interface
+gave ECO-1 to ECO-5, and a reading of release 1.3 at its ports gave IF-1 to IF-5. The fixes are in the plan and the interface
 specification, those of BR-1 and BR-2 in the RTL and those of BR-3 in the bench.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
@@ -403,6 +403,64 @@ release 1.4; release 1.3 builds the base that they start from.
      - pass: 84 groups, 1,764 cells, 216.8 um2 (1.00% of the cell area) and 110,036 placed cells at
        1.1 GHz (r23); 75 groups, 1,575 cells, 193.5 um2 (0.90%) and 109,415 placed cells at 1.2 GHz (r24);
        both whole sign-offs ran with four jobs and passed
+
+Interface defects after release 1.3
+-----------------------------------
+
+Release 1.3 was read against the interface specification and the PCIe Base Specification at its ports,
+and against the hand-off rules of the integration notes. Each finding is mended in the RTL or the flow,
+and its test fails on the RTL or the views of commit e977544.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 7 26 18 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - IF-1
+     - A fault that reaches ``FAULT_LOG`` in the first core cycle of a clear is logged, so the log never
+       reads empty at a cfg_clk edge. ``IRQ_STATUS[0]`` is not set, and every later fault meets a full log.
+     - high
+     - A fault in the first core cycle of a clear is counted and not logged. That cycle never ends on a
+       cfg_clk edge, so the cfg side always sees the empty log and the next fault as a rise.
+     - ``+test=fault_clear_irq`` (48 steps of a sixth of a core cycle), its bad case, counters_tb
+     - STATUS_IF1
+   * - IF-2
+     - The AXI4-Lite readies fall one core edge and up to one cfg_clk cycle after the core logic is in
+       reset, so a read of ``STATUS`` taken in that window returns 0.
+     - medium
+     - The readies also fall from the core's second synchronizer stage, and the core logic takes its
+       reset from a fifth stage, so that an access taken before the readies fall meets the core as it was.
+     - ``+test=axi_core_reset`` (STATUS reads, ``INV_CMD`` and ``FAULT_LOG`` writes at 48 offsets of the
+       reset), its bad case, clkrst_tb, csr_tb, ``make reset-check``
+     - STATUS_IF2
+   * - IF-3
+     - The UR completion of a memory read carries byte count 4, a lower address with bits 1:0 at 0 and
+       tag bits 9 and 8 at 0.
+     - high
+     - Byte count and lower address as PCIe gives them for a successful completion, and tag bits 9 and 8
+       copied, decoded one stage ahead of S5.
+     - ``+test=ur_fields`` (reads of every length and legal byte enables, kinds 1 and 5), its bad case
+     - STATUS_IF3
+   * - IF-4
+     - Faulted AtomicOps, IO writes and configuration writes get no completion, while faulted messages and
+       completions get one.
+     - high
+     - A faulted non-posted request is answered, every other faulted TLP is dropped. An AtomicOp's
+       completion carries its operand size.
+     - ``+test=ur_kinds`` (every request kind, prefixes and reserved encodings), its bad case
+     - STATUS_IF4
+   * - IF-5
+     - The hand-off SDC files read the core period from the environment and stop when read on their own.
+     - medium
+     - The files carry the grade's period as a number, and the read-back reads them with the variable
+       unset.
+     - ``make check-handoff`` and its bad case ``tests/cases/handoff_sdc_period_env.awk``
+     - STATUS_IF5
 
 Surviving mutants
 -----------------

@@ -1,7 +1,9 @@
 # routing trial of a metal-only ECO
 # A patch of the lock's size is made between the spare cells of one group of a routed base, its nets are
 # routed with every other net held, and the wiring and the slack of every end are compared with the base.
-# ECO_BASE names the base's build folder, with final/final.def and spares.txt.
+# ECO_BASE names the base's build folder, with final/final.def and spares.txt. The patch points are nets of
+# the layouts of commit e977544 (release 1.3), so the trial runs in a build of that commit. It is not part of
+# the flow to GDS or of make ci.
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BASE_DEF ?= $(ECO_BASE)/final/final.def
 ECO_SPARES ?= $(ECO_BASE)/spares.txt
