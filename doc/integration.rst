@@ -217,9 +217,8 @@ Hand-off
 Chip integration takes the views that ``make handoff`` writes into ``$(FLOW_BUILD)/handoff/`` from the
 final database (13_final.odb) and the final files of whatever routed run the build folder holds. Each view
 has a content stamp of its own and is rebuilt when the content of its inputs changes. The layout sessions
-run with 4 threads each. On the r10 layout, ``make -j 4 handoff final-slack check-handoff`` from an empty
-hand-off folder took 7 min 54 s, with the two bad views and four read-back sessions at a time, while other
-runs shared the machine.
+run with 4 threads each. On the r27 layout, ``make check-handoff`` from an empty hand-off folder took
+56 minutes with one session at a time, beside a whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -338,16 +337,13 @@ less the capture clock's latency, plus the register's setup time, at the worst e
 Hand-off note
 -------------
 
-Release 1.3 hands off the layouts that the whole sign-offs r23 (1.1 GHz, commit bdd52af) and r24
-(1.2 GHz, commit 8a93456, the flow and layout of bdd52af with later testbench changes) signed off. The
-views of each grade were built by ``make handoff GRADE=...`` in the working build of commit e977544 and
-read back there by ``make check-handoff``. Their layouts equal those of r23 and r24 byte for byte, and
-the final DEF has the MD5 sum 9af03af07b73f88ef8f1d6f03c21526b for 1.1 GHz and
-820cddacafc7b6ee0ff9f0638088a486 for 1.2 GHz, both in the working builds and in the clean clones of r23
-and r24. Each figure names its source:
-the sign-off report of r23 or r24, the project's own checks that followed it on the same layout, or the
-read-back of the views at e977544. A figure marked as an estimate rests on the SRAM macros' timing or
-power views, which exist at the typical corner only and take a 10% derate at every corner.
+The hand-off takes the layouts that the whole sign-offs r27 (1.1 GHz) and r28 (1.2 GHz) of commit ab7ed7c
+signed off. The views of each grade were built by ``make handoff GRADE=...`` from the same working build
+and read back there by ``make check-handoff``. The final DEF has the MD5 sum
+2d4a779ba3e958d87b1683e503df0133 for 1.1 GHz and a739f92e195dce2bd661845050aab944 for 1.2 GHz. Each
+figure names its source: the sign-off report of r27 or r28, the project's own checks that followed it on
+the same layout, or the read-back of the views. A figure marked as an estimate rests on the SRAM macros'
+timing or power views, which exist at the typical corner only and take a 10% derate at every corner.
 
 Spare cells
 ~~~~~~~~~~~
@@ -355,65 +351,50 @@ Spare cells
 Both layouts carry the spare groups of the plan (Spare cells), the base for a metal-only ECO. Every group
 holds the same 21 cells, with all inputs tied low by its own tie cell and all outputs open, and the file
 ``build/GRADE/spares.txt`` that the flow writes gives each cell's master, site, orientation and group, and
-each group's origin and region. The regions and counts of the released layouts:
+each group's origin and region. The two layouts hold the same counts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - region
-     - 1.1 GHz (r23)
-     - 1.2 GHz (r24)
+     - 1.1 GHz (r27) and 1.2 GHz (r28)
    * - 25 um grid over the L
-     - 60 groups
-     - 63 groups
+     - 62 groups
    * - half pitch over the CSR unit
-     - 16 groups (4 tiles)
      - 8 groups (2 tiles)
    * - half pitch over the access check
      - 8 groups (2 tiles)
-     - 4 groups (1 tile)
    * - groups, cells, area
-     - 84, 1,764, 216.8 um2
-     - 75, 1,575, 193.5 um2
+     - 78, 1,638, 201.3 um2
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - cells by type (master)
-     - 1.1 GHz
-     - 1.2 GHz
+     - count in each grade
    * - scan flip-flop (SDFHx1_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - NAND2 (NAND2x1_ASAP7_75t_R)
-     - 336
-     - 300
+     - 312
    * - NOR2 (NOR2x1_ASAP7_75t_R)
-     - 336
-     - 300
+     - 312
    * - AND-OR 2-2 (AO22x1_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - OR-AND 2-2 (OA22x2_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - XOR2 (XOR2x2_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - inverter (INVx1_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - buffer (BUFx2_ASAP7_75t_R)
-     - 168
-     - 150
+     - 156
    * - tie low (TIELOx1_ASAP7_75t_R)
-     - 84
-     - 75
+     - 78
 
 The spares are part of the netlist and of every view. Their flip-flops are registers without a clock, so a
-timer at the top sees 168 (1.1 GHz) or 150 (1.2 GHz) register clock pins tied low; the read-back leaves
+timer at the top sees 156 register clock pins tied low; the read-back leaves
 them out by their names, ``spare_*``, and a top-level check of clock edges should do the same.
 
 1.2 GHz grade, run r24
@@ -638,14 +619,13 @@ the spares and 6.0% without them (own cell check of r24). At sign-off of r24 the
 1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 259.4 mW at TT in the sign-off workload,
 223.8 mW of it in the SRAMs, 11.2 mW in the clock and 3.5 mW leakage, all estimates.
 
-1.1 GHz grade, run r23
+1.1 GHz grade, run r27
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is r23's. The read-back passed every check, and its three bad views failed as they must. The
-clock edge check leaves out the 168 spare flip-flops by name, and each of the other 36,923 register clock
-pins sees a rising edge in every mode and corner. The views read the flow's final slack to 0.01 ps in every
-mode and corner, and sign-off's as well. Flow and views are from the read-back at e977544, sign-off from
-r23:
+The read-back passed every check, and its four bad views failed as they must. The clock edge check leaves
+out the 156 spare flip-flops by name, and each of the other 36,945 register clock pins sees a rising edge
+in every mode and corner. The views read the flow's final slack to 0.01 ps in every mode and corner, and
+sign-off's as well. Flow and views are from the read-back, sign-off from r27:
 
 .. list-table::
    :header-rows: 1
@@ -655,25 +635,25 @@ r23:
      - setup: flow, views, sign-off (ps)
      - hold: flow, views, sign-off (ps)
    * - func, SS
-     - 55.58, 55.58, +55.58
-     - 29.48, 29.48, +29.48
+     - 38.41, 38.41, +38.41
+     - 22.66, 22.66, +22.66
    * - func, TT
-     - 156.87, 156.86, +156.87
-     - 18.05, 18.05, +18.05
+     - 135.59, 135.59, +135.59
+     - 17.93, 17.93, +17.93
    * - func, FF
-     - 203.15, 203.15, +203.15
-     - 8.95, 8.95, +8.95
+     - 188.86, 188.86, +188.86
+     - 8.77, 8.77, +8.77
    * - shift, SS
-     - 179.76, 179.76, +179.76
-     - 29.48, 29.48, +29.48
+     - 215.68, 215.68, +215.68
+     - 22.66, 22.66, +22.66
    * - shift, TT
-     - 410.41, 410.41, +410.41
-     - 18.05, 18.05, +18.05
+     - 429.90, 429.90, +429.90
+     - 17.93, 17.93, +17.93
    * - shift, FF
-     - 536.49, 536.49, +536.49
-     - 8.95, 8.95, +8.95
+     - 546.28, 546.28, +546.28
+     - 8.77, 8.77, +8.77
 
-Worst paths at sign-off of r23:
+Worst paths at sign-off of r27:
 
 .. list-table::
    :header-rows: 1
@@ -682,15 +662,15 @@ Worst paths at sign-off of r23:
    * - check
      - worst path, SS, TT and FF (ps)
    * - setup, func
-     - +55.6: ``ptw_rsp_valid to u_miss.read_onehot[31]$_DFF_P_/D``; +156.9, +203.1: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``
+     - +38.4, +135.6: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``; +188.9: ``xb_ready to u_egress.u_x_gate.u_icg/ENA``
    * - hold, func
-     - +29.5: ``u_egress.link_copy[3]$_DFF_P_/QN to u_payload.written[87]$_DFF_P_/SI``; +18.1: ``u_ingress.rptr[1]$_DFF_P_/QN to u_ingress.rptr[2]$_DFF_P_/SI``; +8.9: ``u_sb.g_row[0].header_row[61]$_DFF_P_/QN to u_sb.g_row[11].header_row[6]$_DFF_P_/SI``
+     - +22.7: ``u_miss.pick_q[48]$_DFF_P_/QN to u_miss.cam_q[43]$_DFF_P_/SI``; +17.9: ``u_miss.cam_page[4]$_DFF_P_/QN to u_hdr.s3_iova_page[19]$_DFF_P_/SI``; +8.8: ``u_acl.s5_pa_page[11]$_DFF_P_/QN to u_sb.g_row[36].header_row[47]$_DFF_P_/SI``
    * - setup, shift
-     - +179.8: ``scan_en to u_payload.g_link[194].u_next_gate.u_icg/SE``; +410.4, +536.5: ``scan_en to u_payload.g_link[205].u_next_gate.u_icg/SE``
+     - +215.7: ``scan_en to u_miss.g_walk[13].u_key_gate.u_icg/SE``; +429.9: ``scan_en to u_miss.g_walk[15].u_head_gate.u_icg/SE``; +546.3: ``scan_en to u_payload.g_link[28].u_next_gate.u_icg/SE``
    * - hold, shift
-     - +29.5, +18.1, +8.9: as in func
+     - +22.7, +17.9, +8.8: as in func
 
-Port slack in func from the read-back of the views at e977544, in / out (ps):
+Port slack in func from the read-back of the views, in / out (ps):
 
 .. list-table::
    :header-rows: 1
@@ -702,37 +682,37 @@ Port slack in func from the read-back of the views at e977544, in / out (ps):
      - setup, FF
      - hold, SS, TT, FF
    * - ``rp_``
-     - 293.3 / 316.5
-     - 367.1 / 388.2
-     - 401.5 / 428.7
-     - 60.5 / 168.0, 35.1 / 107.8, 24.8 / 72.3
+     - 258.3 / 338.3
+     - 346.2 / 401.8
+     - 389.1 / 437.7
+     - 72.1 / 142.5, 40.6 / 92.1, 23.1 / 63.3
    * - ``xb_``
-     - 68.0 / 138.0
-     - 156.9 / 217.4
-     - 203.1 / 262.4
-     - 31.6 / 131.4, 23.7 / 82.3, 16.3 / 54.4
+     - 38.4 / 119.1
+     - 135.6 / 212.2
+     - 188.9 / 264.8
+     - 44.3 / 122.6, 28.6 / 77.6, 17.6 / 52.2
    * - ``ptw_``
-     - 55.6 / 170.0
-     - 186.2 / 272.5
-     - 257.5 / 328.9
-     - 36.6 / 163.4, 22.0 / 106.2, 16.1 / 71.8
+     - 87.4 / 202.5
+     - 199.9 / 296.4
+     - 260.0 / 350.9
+     - 38.5 / 127.1, 24.4 / 78.4, 16.4 / 51.5
    * - ``axi_``
-     - 740.4 / 734.2
-     - 841.8 / 840.4
-     - 892.9 / 901.9
-     - 83.2 / 126.5, 54.6 / 78.9, 36.6 / 52.2
+     - 758.7 / 812.9
+     - 854.5 / 888.2
+     - 903.5 / 931.8
+     - 82.7 / 126.4, 51.6 / 81.1, 36.3 / 56.0
    * - ``cfg_``
-     - - / 873.6
-     - - / 928.1
-     - - / 959.6
-     - - / 127.5, - / 81.5, - / 56.3
+     - - / 859.1
+     - - / 918.0
+     - - / 951.8
+     - - / 145.1, - / 94.1, - / 65.3
    * - ``scan_``
-     - 316.2 / 461.8
-     - 427.2 / 575.1
-     - 488.0 / 636.8
-     - 59.3 / 185.5, 39.6 / 121.1, 25.8 / 84.3
+     - 214.4 / 424.3
+     - 376.3 / 549.8
+     - 467.1 / 621.8
+     - 67.7 / 196.5, 37.5 / 126.6, 18.0 / 86.7
 
-Skew and insertion from the own clock check of r23 (ps):
+Skew and insertion from the own clock check of r27 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -743,26 +723,26 @@ Skew and insertion from the own clock check of r23 (ps):
      - TT, skew and insertion
      - FF, skew and insertion
    * - core_clk
-     - 35.2 and 329.3
-     - 28.8 and 252.2
-     - 26.8 and 211.0
+     - 29.9 and 326.5
+     - 25.6 and 251.1
+     - 25.4 and 212.0
    * - cfg_clk
-     - 16.5 and 318.2
-     - 11.9 and 240.6
-     - 12.1 and 199.7
+     - 13.4 and 323.0
+     - 11.8 and 246.4
+     - 11.2 and 204.2
    * - pcie_clk
-     - 15.1 and 222.5
-     - 14.8 and 169.1
-     - 15.1 and 141.3
+     - 17.2 and 231.3
+     - 15.5 and 174.7
+     - 16.2 and 145.0
    * - scan_clk
-     - 35.2 and 349.2
-     - 28.8 and 266.7
-     - 26.8 and 222.9
+     - 29.9 and 349.7
+     - 25.6 and 268.0
+     - 25.4 and 225.9
 
-Hold buffers are 2.88% of the cell area with the spares and 2.91% without them (621.4 of 21,588.0 um2,
-7,540 buffers), and SLVT cells 3.5% of 110,036 cells with the spares and 3.5% without them (own cell check
-of r23). At sign-off of r23 the worst static IR drop is 1.34% (9.36 mV) at ``u_miss.u_park_high``, and the
-power is 247.0 mW at TT in the sign-off workload, 212.0 mW of it in the SRAMs, 11.7 mW in the clock and
+Hold buffers are 2.77% of the cell area with the spares and 2.80% without them (598.3 of 21,561.8 um2,
+6,957 buffers), and SLVT cells 3.5% of 109,438 cells with the spares and 3.6% without them (own cell check
+of r27). At sign-off of r27 the worst static IR drop is 1.34% (9.37 mV) at ``u_miss.u_park_high``, and the
+power is 246.3 mW at TT in the sign-off workload, 211.9 mW of it in the SRAMs, 11.0 mW in the clock and
 3.5 mW leakage, all estimates.
 
 The Liberty models have not been compared with flat timing at a top level, and the LEF has not been placed

@@ -121,7 +121,7 @@ The grade's 17 rows of runs/signoff.csv are this run's.
      - -1.5%
    * - coverage, lines and branches; mutants
      - 99.5%, 98.7%; 27/30, 16/20
-     - 99.5%, 98.7%; 27/30, 16/20
+     - 99.5%, 98.7%; 27/30, 16/20 (28/30 with the monitor's new check)
      -
    * - routed hold guard, flow against sign-off at FF (``make hold-guard``)
      - +4.47 ps
@@ -148,8 +148,18 @@ The draw follows the RTL text, so the new RTL gives a new draw. It leaves seven 
 the divider's release term ``core_rst & ~core_rst_hs``, which holds the divider for the whole core reset
 and stops cfg_clk in it. The interface specification says that ``cfg_phase`` keeps toggling in every
 reset, and no check of the bench looked at it. The reset monitor now fails when ``cfg_phase`` is low in two
-core cycles running during a core reset (commit in the run table), and ``+test=resets`` fails on the mutant
-at 10.9 ns. See the run table for the partial sign-off that counts it.
+core cycles running during a core reset (commit 9cbabc5), and ``+test=resets`` fails on the mutant at
+10.9 ns. With that bench, ``resets``, ``reset_random``, ``startup_command``, ``axi_core_reset``,
+``registers`` and ``invalidate`` pass with seeds 1 to 200 at both periods (2,400 runs), and ``make
+function`` (lock, design, bench, coverage and mutants, 23 minutes) catches mutant 11, first with
+``+test=latency``::
+
+    PASS  mutants      2 of 2 items passed, 1383 s
+    all: 93.333 % (at least 85), 28 of 30 caught
+    control: 80 % (at least 70), 16 of 20 caught
+
+The whole sign-off above ran with the bench before that commit; its figures other than the mutant count
+do not depend on the monitor.
 
 .. image:: r27_layout.png
    :width: 360
