@@ -1,6 +1,9 @@
 # helmsley_p2p: the 1.1 GHz speed grade
 include = ["signoff/helmsley_p2p.limits.toml", "signoff/common.toml"]
 design = "design.json"
+# The constraint audit of func at SS (a single-threaded timer session) took 59 min 40 s of its 60-minute
+# time-out in r27 and ran out in the first run of r28, both with other runs on the machine.
+patience = 2
 
 [files]
 synth = "build/helmsley_p2p/synth/synth.v"
