@@ -5,16 +5,15 @@ The plan was reviewed against the requirements before design work, in three inde
 operation, limits, errors and mode changes, and the budgets. The findings DR-01 to DR-13 come from that
 review, and a second review of the plan gave the cases R2-1 to R2-5. The pipeline model found PM-1 to
 PM-3, and bench runs after RTL freeze found BR-1 to BR-3. The plan of the spare cells and the first ECO
-gave ECO-1 to ECO-5, and a reading of release 1.3 at its ports gave IF-1 to IF-5. The fixes are in the plan and the interface
-specification, those of BR-1 and BR-2 in the RTL and those of BR-3 in the bench.
+gave ECO-1 to ECO-5, and a reading of release 1.3 at its ports gave IF-1 to IF-5. The fixes are in the plan
+and the interface specification, those of BR-1, BR-2 and IF-1 to IF-4 in the RTL, that of IF-5 in the
+flow and those of BR-3 in the bench.
 
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
-sign-off r24 of the 1.2 GHz spare base (commit 8a93456, the bench with the BR-3 race fixes and the faults
-run's added walks), in which every bench run passes at 833.3 ps and mutants reach 28 of 30 and 16 of 20,
-and of r23 (1.1 GHz, commit bdd52af, the bench of release 1.2), in which every run passes at 909.09 ps;
-the release runs r25 and r26 of commit e977544 gave the same with the bench of r24 at both periods (28 of
-30 and 16 of 20 in each), r19 and r20 on the same RTL with the release 1.2 bench, and r12 and r10 on the
-RTL before. The Murphi models and their variants pass as the protocol
+sign-offs r27 (1.1 GHz) and r28 (1.2 GHz) of commit ab7ed7c, in which every bench run passes at its
+grade's period, with mutants counted by ``make function`` on commit 9cbabc5, whose reset monitor checks
+``cfg_phase`` through a core reset (28 of 30 and 16 of 20); earlier rows name the runs of the RTL before
+(r23 to r26 for release 1.3, r19 and r20, r12 and r10). The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
 reset-check``.
@@ -377,8 +376,8 @@ release 1.4; release 1.3 builds the base that they start from.
        free, and the cell check compares every spare with the spare stage's inventory.
      - ``make spare-check`` at every saved layout from the spare stage on, with the bad case that resizes
        one spare flip-flop, in ``make ci`` for both grades
-     - pass: 1,764 of 1,764 spares (1.1 GHz) and 1,575 of 1,575 (1.2 GHz) keep master, site and
-       orientation at all 11 saved layouts of commit bdd52af; the resized spare fails
+     - pass: 1,638 of 1,638 spares in each grade keep master, site and orientation at all 11 saved
+       layouts of commit ab7ed7c (r27, r28); the resized spare fails
    * - ECO-4
      - Incremental detailed routing of the patch nets also reroutes neighbours and clock trunks, which a
        metal-only ECO may not size or move a cell to mend.
@@ -387,7 +386,8 @@ release 1.4; release 1.3 builds the base that they start from.
        special wiring, and their wiring is joined back.
      - the routing trial's count of nets whose wiring changed, which must equal the patch's nets, and
        the timing of every other end
-     - open (run r22): on both spare bases the trial's wiring changed on its 11 patch nets only, and the
+     - open (run r22): on both spare bases of release 1.3 (commit e977544, where
+       ``make eco-trial`` runs) the trial's wiring changed on its 11 patch nets only, and the
        worst setup and hold of every mode and corner stayed, but 6 to 56 other ends a mode and corner
        moved by more than 0.1 ps, at most 1.56 ps (1.1 GHz) and 0.85 ps (1.2 GHz), none with less than
        141 ps of setup or 22 ps of hold. The new wires couple onto neighbouring nets, a clock gate's
@@ -400,9 +400,9 @@ release 1.4; release 1.3 builds the base that they start from.
        the access check.
      - groups, cells, area and utilization for each grade in the run records; the whole sign-off of each
        grade runs in the machine's memory
-     - pass: 84 groups, 1,764 cells, 216.8 um2 (1.00% of the cell area) and 110,036 placed cells at
-       1.1 GHz (r23); 75 groups, 1,575 cells, 193.5 um2 (0.90%) and 109,415 placed cells at 1.2 GHz (r24);
-       both whole sign-offs ran with four jobs and passed
+     - pass: 78 groups, 1,638 cells, 201.3 um2 in each grade, 0.93% of the cell area and 109,438 placed
+       cells at 1.1 GHz (r27), 0.94% and 109,347 at 1.2 GHz (r28); both whole sign-offs ran with four jobs
+       in the machine's memory
 
 Interface defects after release 1.3
 -----------------------------------
@@ -428,7 +428,7 @@ and its test fails on the RTL or the views of commit e977544.
      - A fault in the first core cycle of a clear is counted and not logged. That cycle never ends on a
        cfg_clk edge, so the cfg side always sees the empty log and the next fault as a rise.
      - ``+test=fault_clear_irq`` (48 steps of a sixth of a core cycle), its bad case, counters_tb
-     - STATUS_IF1
+     - pass in r27 and r28 (coverage and mutant checks run the extra bench), seeds 1 to 200 at both periods; fails on the RTL of e977544 at step 21
    * - IF-2
      - The AXI4-Lite readies fall one core edge and up to one cfg_clk cycle after the core logic is in
        reset, so a read of ``STATUS`` taken in that window returns 0.
@@ -437,7 +437,7 @@ and its test fails on the RTL or the views of commit e977544.
        reset from a fifth stage, so that an access taken before the readies fall meets the core as it was.
      - ``+test=axi_core_reset`` (STATUS reads, ``INV_CMD`` and ``FAULT_LOG`` writes at 48 offsets of the
        reset), its bad case, clkrst_tb, csr_tb, ``make reset-check``
-     - STATUS_IF2
+     - pass in r27 and r28, seeds 1 to 200 at both periods, ``make reset-check`` after each; fails on the RTL of e977544 (a read taken at core edge 6)
    * - IF-3
      - The UR completion of a memory read carries byte count 4, a lower address with bits 1:0 at 0 and
        tag bits 9 and 8 at 0.
@@ -445,7 +445,7 @@ and its test fails on the RTL or the views of commit e977544.
      - Byte count and lower address as PCIe gives them for a successful completion, and tag bits 9 and 8
        copied, decoded one stage ahead of S5.
      - ``+test=ur_fields`` (reads of every length and legal byte enables, kinds 1 and 5), its bad case
-     - STATUS_IF3
+     - pass in r27 and r28, seeds 1 to 200 at both periods; fails on the RTL of e977544 (byte count 4 where 696 is due)
    * - IF-4
      - Faulted AtomicOps, IO writes and configuration writes get no completion, while faulted messages and
        completions get one.
@@ -453,14 +453,14 @@ and its test fails on the RTL or the views of commit e977544.
      - A faulted non-posted request is answered, every other faulted TLP is dropped. An AtomicOp's
        completion carries its operand size.
      - ``+test=ur_kinds`` (every request kind, prefixes and reserved encodings), its bad case
-     - STATUS_IF4
+     - pass in r27 and r28, seeds 1 to 200 at both periods; fails on the RTL of e977544 (a FetchAdd without completion)
    * - IF-5
      - The hand-off SDC files read the core period from the environment and stop when read on their own.
      - medium
      - The files carry the grade's period as a number, and the read-back reads them with the variable
        unset.
      - ``make check-handoff`` and its bad case ``tests/cases/handoff_sdc_period_env.awk``
-     - STATUS_IF5
+     - pass: read-back of both grades' views of r27 and r28 with the bad case failing as it must
 
 Surviving mutants
 -----------------
@@ -483,6 +483,14 @@ are outstanding, and then misses once more on each page after it is mapped. The 
 again, so each page must be walked twice and each read must leave. ``make function`` on commit e1e606d, which
 adds this, catches 24 in the faults run and leaves the other six, so 28 of 30 are caught over all modules and
 16 of 20 in control logic. Coverage stays at 99.5% of lines and 98.7% of branches.
+
+The RTL of the interface repairs (commit ab7ed7c) gives a new draw, in which r27 leaves seven survivors:
+8, 13, 93, 95, 108 and 109 with the texts above, and 11, ``core_rst_hs`` inverted in the divider's release
+term, which holds the divider for the whole core reset and stops cfg_clk in it. The interface specification
+says that ``cfg_phase`` keeps toggling in every reset, and no check of the bench looked at it. The reset
+monitor now fails when ``cfg_phase`` is low in two core cycles running during a core reset, and ``make
+function`` on commit 9cbabc5 catches 11, so 28 of 30 are caught over all modules and 16 of 20 in control
+logic (r27).
 
 For the other six, no port sequence within a bench run gives a difference that the interface specification
 rules out, as their rows give, so they stay listed. Survivors 24, 95 and 108 were read off the mutated netlist

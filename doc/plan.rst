@@ -742,10 +742,10 @@ uncertainty and takes every end below it for a miss. It also read the constraint
 each port budget counted from the register that was nearest the mean clock arrival on unextracted wires.
 On the released 1.1 GHz layout that register's extracted arrival lay 6.7 ps late in shift, and every input
 port's hold read up to 8.6 ps kinder than sign-off (run r21). The repair now extracts before and after
-reading the constraints, as sign-off reads its parasitics. ``make hold-guard`` then measures +3.1 and
-+3.7 ps at the 99th percentile and +4.47 and +5.19 ps at most on the spare layouts of the two grades
-(commit bdd52af), and the guard is 6 ps, the largest difference on the released layouts extracted this
-way (+4.62 ps) rounded up, with 1 ps in hand. The final timing and the hand-off SPEF read OpenROAD's
+reading the constraints, as sign-off reads its parasitics. ``make hold-guard`` then measures +2.8 and
++2.2 ps at the 99th percentile and +4.34 and +3.76 ps at most on the layouts of the two grades of commit
+ab7ed7c (r27, r28), and +4.47 and +5.19 ps at most on those of release 1.3. The guard is 6 ps, the largest
+difference on the release 1.2 layouts extracted this way (+4.62 ps) rounded up, with 1 ps in hand. The final timing and the hand-off SPEF read OpenROAD's
 extraction of the final DEF, which equals sign-off's.
 
 .. list-table::
@@ -929,8 +929,8 @@ tile offers its centre as a grid point. A tile that holds at least 15% of the pl
 likeliest, offers four points at half the pitch (12.5 um) instead. A group takes the nearest origin, within
 a quarter of its pitch (6.25 um, or 3.1 um at half pitch), where three rows without gaps hold its width on
 the site grid clear of taps and of other groups. The notch has no rows and the macros' halos cut theirs, so
-points there find no origin and get no group. The dense tiles follow the global placement, which differs
-between the grades:
+points there find no origin and get no group. The dense tiles follow the global placement, which can differ
+between the grades. The layouts of r27 and r28 give:
 
 .. list-table::
    :header-rows: 1
@@ -940,23 +940,23 @@ between the grades:
      - 1.1 GHz
      - 1.2 GHz
    * - groups on the 25 um grid
-     - 60
-     - 63
+     - 62
+     - 62
    * - tiles at half pitch, CSR unit
-     - 4 (16 groups)
+     - 2 (8 groups)
      - 2 (8 groups)
    * - tiles at half pitch, access check
      - 2 (8 groups)
-     - 1 (4 groups)
+     - 2 (8 groups)
    * - groups
-     - 84
-     - 75
+     - 78
+     - 78
    * - spare cells
-     - 1,764
-     - 1,575
+     - 1,638
+     - 1,638
    * - spare area (um2)
-     - 216.8
-     - 193.5
+     - 201.3
+     - 201.3
 
 The spare stage (``flow/spares.tcl``, after scan stitching) finds the rows, taps and dense tiles by query,
 places each group fixed, and writes the inventory ``build/GRADE/spares.txt`` with every cell's master, site

@@ -1,5 +1,5 @@
 r27: whole sign-off of the 1.1 GHz grade after the interface repairs
-===================================================================
+====================================================================
 
 The 1.1 GHz grade was laid out again from commit ab7ed7c and signed off in full. The commit carries the
 four RTL mends of the design review's IF-1 to IF-4 (commits a58b74e, 1652a09, 80c694f and b6037dd), the
