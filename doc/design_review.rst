@@ -12,7 +12,8 @@ flow and those of BR-3 in the bench.
 The status is taken from what has been run. Bench runs, coverage and mutants are those of the whole
 sign-offs r27 (1.1 GHz) and r28 (1.2 GHz) of commit ab7ed7c, in which every bench run passes at its
 grade's period, with mutants counted by ``make function`` on commit 9cbabc5, whose reset monitor checks
-``cfg_phase`` through a core reset (28 of 30 and 16 of 20); earlier rows name the runs of the RTL before
+``cfg_phase`` through a core reset (28 of 30 and 16 of 20 at 909.09 ps; r28 counts 27 of 30 at 833.3 ps,
+where mutant 25 survives); earlier rows name the runs of the RTL before
 (r23 to r26 for release 1.3, r19 and r20, r12 and r10). The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make

@@ -397,100 +397,41 @@ The spares are part of the netlist and of every view. Their flip-flops are regis
 timer at the top sees 156 register clock pins tied low; the read-back leaves
 them out by their names, ``spare_*``, and a top-level check of clock edges should do the same.
 
-1.2 GHz grade, run r24
+1.2 GHz grade, run r28
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is r24's. The read-back passed every check but one, the clock-to-output of the SS timing model
-(below), and its three bad views failed as they must. The clock edge check leaves out the 150 spare
-flip-flops by name, and each of the other 36,923 register clock pins sees a rising edge in every mode and
-corner. The views read the flow's final slack to 0.01 ps in every mode and corner, since both time the
-final DEF and its extraction in OpenROAD with the port references that sign-off picks. Flow and views are
-from the read-back at e977544, sign-off from r24:
+The read-back passed every check, and its four bad views failed as they must. The clock edge check leaves
+out the 156 spare flip-flops by name, and each of the other 36,945 register clock pins sees a rising edge
+in every mode and corner. The views read the flow's final slack to 0.01 ps in every mode and corner, and
+sign-off's as well. Flow and views are from the read-back, sign-off from r28:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 16 16 16 14
+   :widths: 20 40 40
 
    * - mode, corner
-     - check
-     - flow (ps)
-     - views, read-back (ps)
-     - sign-off (ps)
-     - views less flow (ps)
+     - setup: flow, views, sign-off (ps)
+     - hold: flow, views, sign-off (ps)
    * - func, SS
-     - setup
-     - 5.22
-     - 5.22
-     - +5.22
-     - +0.00
-   * - func, SS
-     - hold
-     - 28.63
-     - 28.63
-     - +28.63
-     - -0.00
+     - 28.93, 28.93, +28.93
+     - 29.16, 29.15, +29.16
    * - func, TT
-     - setup
-     - 87.25
-     - 87.25
-     - +87.25
-     - -0.00
-   * - func, TT
-     - hold
-     - 18.20
-     - 18.20
-     - +18.20
-     - +0.00
+     - 103.28, 103.28, +103.28
+     - 17.92, 17.92, +17.92
    * - func, FF
-     - setup
-     - 128.61
-     - 128.61
-     - +128.61
-     - +0.00
-   * - func, FF
-     - hold
-     - 9.56
-     - 9.56
-     - +9.56
-     - -0.00
+     - 142.78, 142.78, +142.78
+     - 10.03, 10.03, +10.03
    * - shift, SS
-     - setup
-     - 99.15
-     - 99.15
-     - +99.15
-     - +0.00
-   * - shift, SS
-     - hold
-     - 28.63
-     - 28.63
-     - +28.63
-     - -0.00
+     - 166.57, 166.57, +166.57
+     - 29.16, 29.15, +29.16
    * - shift, TT
-     - setup
-     - 304.29
-     - 304.29
-     - +304.29
-     - +0.00
-   * - shift, TT
-     - hold
-     - 18.20
-     - 18.20
-     - +18.20
-     - +0.00
+     - 371.64, 371.64, +371.64
+     - 17.92, 17.92, +17.92
    * - shift, FF
-     - setup
-     - 420.73
-     - 420.73
-     - +420.73
-     - +0.00
-   * - shift, FF
-     - hold
-     - 9.56
-     - 9.56
-     - +9.56
-     - -0.00
+     - 488.32, 488.32, +488.32
+     - 10.03, 10.03, +10.03
 
-Worst paths at sign-off of r24:
+Worst paths at sign-off of r28:
 
 .. list-table::
    :header-rows: 1
@@ -499,15 +440,15 @@ Worst paths at sign-off of r24:
    * - check
      - worst path, SS, TT and FF (ps)
    * - setup, func
-     - +5.2, +87.3, +128.6: ``xb_ready to u_egress.u_x_gate.u_icg/ENA``
+     - +28.9, +103.3, +142.8: ``xb_ready to u_egress.u_skid_gate.u_icg/ENA``
    * - hold, func
-     - +28.6: ``u_counters.g_counter[3].count_q[48]$_DFFE_PP_/QN to u_csr.g_snapshot[3].high_q[16]$_DFF_P_/D``; +18.2: ``u_egress.rd_ptr[1]$_DFFE_PP_/QN to u_egress.rd_ptr[0]$_DFFE_PP_/SI``; +9.6: ``u_sb.g_row[49].header_row[38]$_DFF_P_/QN to u_sb.g_row[54].header_row[85]$_DFF_P_/SI``
+     - +29.2, +17.9: ``u_miss.state[13][0]$_DFFE_PP_/QN to u_miss.state[15][1]$_DFFE_PP_/SI``; +10.0: ``u_sb.g_row[4].header_row[5]$_DFF_P_/QN to u_sb.g_row[5].header_row[5]$_DFF_P_/SI``
    * - setup, shift
-     - +99.1, +304.3, +420.7: ``scan_en to u_csr.g_slot[11].u_win_gate.u_icg/SE``
+     - +166.6, +371.6, +488.3: ``scan_en to u_payload.g_link[130].u_next_gate.u_icg/SE``
    * - hold, shift
-     - +28.6, +18.2, +9.6: as in func
+     - as in func
 
-Port slack in func from the read-back of the views at e977544, in / out (ps):
+Port slack in func from the read-back of the views, in / out (ps):
 
 .. list-table::
    :header-rows: 1
@@ -519,73 +460,40 @@ Port slack in func from the read-back of the views at e977544, in / out (ps):
      - setup, FF
      - hold, SS, TT, FF
    * - ``rp_``
-     - 268.7 / 315.0
-     - 347.8 / 386.9
-     - 385.9 / 427.7
-     - 60.9 / 171.9, 37.4 / 109.9, 23.8 / 74.0
+     - 306.6 / 316.0
+     - 376.9 / 385.8
+     - 410.6 / 426.0
+     - 62.4 / 168.2, 35.4 / 108.9, 22.3 / 75.0
    * - ``xb_``
-     - 5.2 / 116.2
-     - 87.3 / 177.0
-     - 128.6 / 209.9
-     - 36.3 / 93.9, 23.9 / 64.2, 18.3 / 45.4
+     - 28.9 / 95.7
+     - 103.3 / 161.8
+     - 142.8 / 202.5
+     - 47.1 / 95.9, 28.9 / 63.9, 20.7 / 46.8
    * - ``ptw_``
-     - 70.1 / 176.2
-     - 169.6 / 257.2
-     - 222.9 / 299.8
-     - 58.5 / 122.4, 31.1 / 76.8, 16.9 / 50.2
+     - 58.2 / 149.7
+     - 165.7 / 222.5
+     - 217.4 / 263.5
+     - 45.2 / 148.4, 26.9 / 95.7, 14.4 / 66.5
    * - ``axi_``
-     - 637.8 / 668.5
-     - 722.8 / 745.6
-     - 763.9 / 790.9
-     - 78.5 / 125.7, 50.1 / 78.8, 32.6 / 53.5
+     - 625.8 / 654.2
+     - 716.0 / 735.6
+     - 762.1 / 782.5
+     - 70.6 / 128.8, 44.6 / 82.1, 31.0 / 55.4
    * - ``cfg_``
-     - - / 707.9
-     - - / 769.0
-     - - / 805.9
-     - - / 150.4, - / 95.2, - / 64.7
+     - - / 722.5
+     - - / 778.1
+     - - / 809.4
+     - - / 131.4, - / 84.7, - / 57.9
    * - ``scan_``
-     - 192.4 / 377.6
-     - 323.2 / 486.6
-     - 394.3 / 550.5
-     - 63.1 / 192.7, 43.6 / 137.6, 32.7 / 97.5
+     - 207.1 / 351.0
+     - 338.7 / 482.2
+     - 410.8 / 555.9
+     - 92.1 / 163.9, 55.4 / 106.7, 33.2 / 74.7
 
-The SS timing model misses flat timing on four ``pcie_clk`` outputs, so the read-back fails. Of the 789
-clock-to-output arcs compared, 4 are over the tolerance of 1.0 ps, the largest at ``rp_ready`` with
--1.47 ps. The model gives each of the four an earlier clock-to-output than flat timing of the netlist with
-the same SPEF (read-back at e977544):
+The Liberty models of every corner read within 0.52 ps of flat timing on the same SPEF, in setup margin and
+clock-to-output, the ``pcie_clk`` outputs included.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - output, clock ``pcie_clk``
-     - model at SS (ps)
-     - flat at SS (ps)
-   * - ``rp_ready``
-     - 454.75
-     - 456.21
-   * - ``scan_out[2]``
-     - 599.42
-     - 600.52
-   * - ``scan_out[1]``
-     - 603.87
-     - 604.95
-   * - ``scan_out[0]``
-     - 491.74
-     - 492.79
-
-In release 1.2's views of this grade the same port read -0.75 ps. The difference lies in the
-``pcie_clk`` tree, not in the model's load table. On the same netlist, SPEF and constraints at SS, the
-layout tool's timer, which writes the model, gives the output of the ``pcie_clk`` root mux
-(``u_clkrst.u_pcie_mux.u_mux``, AO22x2 on 3.77 fF) a slew of 25.95 ps where OpenSTA gives 33.60 ps, so the
-first tree buffer is 1.37 ps faster and the launch clock of ``rp_ready`` arrives 1.58 ps earlier (254.93
-against 256.52 ps). The output paths themselves agree within 0.05 ps. A model written by OpenROAD from the
-final DEF was tried in its place and missed by far more (setup margins up to 27 ps off, 63 setup arcs
-missing). An integrator should therefore add 1.5 ps to the clock-to-output of the ``pcie_clk`` outputs at
-SS, or time those ports flat with the netlist and SPEF. Every other model comparison passed at all three
-corners.
-
-Skew and insertion from the own clock check of r24 (ps):
+Skew and insertion from the own clock check of r28 (ps):
 
 .. list-table::
    :header-rows: 1
@@ -596,28 +504,28 @@ Skew and insertion from the own clock check of r24 (ps):
      - TT, skew and insertion
      - FF, skew and insertion
    * - core_clk
-     - 40.7 and 337.8
-     - 33.2 and 256.2
-     - 30.5 and 212.8
+     - 24.8 and 301.0
+     - 20.0 and 230.6
+     - 20.8 and 193.3
    * - cfg_clk
-     - 17.2 and 326.9
-     - 10.8 and 244.8
-     - 10.3 and 201.2
+     - 12.7 and 298.0
+     - 9.5 and 226.3
+     - 9.4 and 186.4
    * - pcie_clk
-     - 17.9 and 251.5
-     - 15.4 and 189.1
-     - 17.3 and 157.1
+     - 14.0 and 215.5
+     - 12.6 and 162.8
+     - 12.7 and 134.6
    * - scan_clk
-     - 40.7 and 369.8
-     - 33.2 and 279.8
-     - 30.5 and 232.2
+     - 24.8 and 322.3
+     - 20.0 and 246.1
+     - 20.8 and 206.0
 
-The worst setup of every corner runs from ``xb_ready`` to the enable of the clock gate of the egress port
-register (``u_egress.u_x_gate``), +5.2 ps at SS. Hold buffers are 2.38% of the cell area with the spares
-and 2.40% without them (513.8 of 21,561.2 um2, 6,039 buffers), and SLVT cells 5.9% of 109,415 cells with
-the spares and 6.0% without them (own cell check of r24). At sign-off of r24 the worst static IR drop is
-1.42% (9.92 mV) at ``u_miss.u_park_high``, and the power is 259.4 mW at TT in the sign-off workload,
-223.8 mW of it in the SRAMs, 11.2 mW in the clock and 3.5 mW leakage, all estimates.
+Hold buffers are 2.62% of the cell area with the spares and 2.65% without them (563.6 of 21,473.0 um2,
+6,855 buffers), and SLVT cells 7.2% of 109,347 cells with the spares and 7.3% without them (own cell check
+of r28). At sign-off of r28 the worst static IR drop is ['1.3444 % (at most 3), 9.41 mV at u_miss.u_park_high.u_macro (19.3, 77.664)', '1.4176 % (at most 3), 9.92 mV at u_miss.u_park_high.u_macro (19.3, 77.664)'], and the
+power is 259.5 mW at TT in the sign-off workload, 223.8 mW of it in the SRAMs, 11.3 mW in the clock and
+3.5 mW leakage, all estimates.
+
 
 1.1 GHz grade, run r27
 ~~~~~~~~~~~~~~~~~~~~~~

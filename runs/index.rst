@@ -248,6 +248,15 @@ sign-off command wrote them: the 1.1 GHz grade's rows from r27 and the 1.2 GHz g
      - 0
      - 0
      - 32,142 (sign-off's cell area plus the macros)
+   * - r28 whole sign-off of the 1.2 GHz grade after the interface repairs, recorded (second run)
+     - ab7ed7c
+     - GDS, whole sign-off
+     - +28.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 32,053 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -282,3 +291,4 @@ Records
    r24_g12_spares
    r25_release
    r27_g11_repair
+   r28_g12_repair

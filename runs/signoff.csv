@@ -17,19 +17,19 @@ helmsley_p2p,synth_cells,89605
 helmsley_p2p,timed_endpoints,155934
 helmsley_p2p,wire_length_um,978405
 helmsley_p2p_g12,bench_core_rate_pct,100
-helmsley_p2p_g12,bench_cycles,8902
-helmsley_p2p_g12,bench_hit_latency_cycles,12
+helmsley_p2p_g12,bench_cycles,8868
+helmsley_p2p_g12,bench_hit_latency_cycles,13
 helmsley_p2p_g12,bench_line_rate_pct,100
-helmsley_p2p_g12,cell_area_um2,21561.2
+helmsley_p2p_g12,cell_area_um2,21473
 helmsley_p2p_g12,core_area_um2,62780.3
 helmsley_p2p_g12,die_area_um2,63867.4
 helmsley_p2p_g12,excepted_endpoints,4072
 helmsley_p2p_g12,exceptions,13
-helmsley_p2p_g12,hold_slack_ns,0.009564
+helmsley_p2p_g12,hold_slack_ns,0.010032
 helmsley_p2p_g12,max_delays_ns,0.8333
 helmsley_p2p_g12,period_ns,0.8333
-helmsley_p2p_g12,power_mw,259.38
-helmsley_p2p_g12,setup_slack_ns,0.005222
-helmsley_p2p_g12,synth_cells,89769
-helmsley_p2p_g12,timed_endpoints,155846
-helmsley_p2p_g12,wire_length_um,994594
+helmsley_p2p_g12,power_mw,259.481
+helmsley_p2p_g12,setup_slack_ns,0.028931
+helmsley_p2p_g12,synth_cells,89964
+helmsley_p2p_g12,timed_endpoints,155934
+helmsley_p2p_g12,wire_length_um,974680
