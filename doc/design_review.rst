@@ -85,8 +85,8 @@ reset-check``.
        reset leaves half a TLP on the crossbar, and a cfg reset that stops the divider leaves the cfg
        registers without a clock edge.
      - high
-     - Resets take effect on clock edges, handshake registers one edge first, and clocks run in every
-       reset. A TLP cut on ``xb_`` is closed by an abort beat.
+     - Resets take effect on clock edges, on handshake registers first (one edge ahead for the cfg and
+       pcie resets, three for the core reset), and clocks run in every reset. A TLP cut on ``xb_`` is closed by an abort beat.
      - ``+test=resets``, ``+test=reset_random +seed=3``, four-state reset simulation
      - pass: bench runs, and the four-state reset simulation after xb_sop, xb_eop and xb_abort took
        the handshake reset

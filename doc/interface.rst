@@ -943,7 +943,8 @@ Resets
 
 Each domain has its own active-low reset input, asserted and released asynchronously. Clocks run through
 every reset. Each reset takes effect on edges of its own clock after a synchronizer, first on the
-domain's handshake outputs and one edge later on the rest of the domain.
+domain's handshake outputs and then on the rest of the domain, one edge later for the cfg and pcie
+resets and three edges later for the core reset.
 
 .. list-table::
    :header-rows: 1
