@@ -36,7 +36,8 @@ plusargs = ["+test=invalidate", "+test=high_row", "+test=startup_command",
             "+test=ur_fields",
             "+test=ur_kinds",
             "+test=fault_clear_irq",
-            "+test=axi_core_reset"]
+            "+test=axi_core_reset",
+            "+test=payload_links"]
 
 # ports that the locked limits leave open, at the budgets of the integration notes
 [[timing.port]]
