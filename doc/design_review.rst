@@ -13,7 +13,8 @@ The status is taken from what has been run. Bench runs, coverage and mutants are
 sign-offs r27 (1.1 GHz) and r28 (1.2 GHz) of commit ab7ed7c, in which every bench run passes at its
 grade's period, with mutants counted by ``make function`` on commit 9cbabc5, whose reset monitor checks
 ``cfg_phase`` through a core reset (28 of 30 and 16 of 20 at 909.09 ps; r28 counts 27 of 30 at 833.3 ps,
-where mutant 25 survives); earlier rows name the runs of the RTL before
+where mutant 25 survives), and on commit 5bf005f, whose bench catches 25 (28 of 30 and 16 of 20 at both
+periods); earlier rows name the runs of the RTL before
 (r23 to r26 for release 1.3, r19 and r20, r12 and r10). The Murphi models and their variants pass as the protocol
 models document records. Size figures are from runs r01 to r04. Clock figures are from sign-off in r12 and
 from ``make clock-check`` on the same layout, and the four-state reset simulation is ``make
@@ -493,6 +494,26 @@ monitor now fails when ``cfg_phase`` is low in two core cycles running during a 
 function`` on commit 9cbabc5 catches 11, so 28 of 30 are caught over all modules and 16 of 20 in control
 logic (r27).
 
+At 833.3 ps the same draw also left 25 (r28): the enable of payload link 195's next-pointer clock gate
+inverted, so the link takes the next-pointer input in every cycle except the one that writes slot 195. A beat
+in slot 195 that is not its write's last then links to the slot named by the last beat written after it, and
+the egress follows that wrong link if another beat is written before it reads slot 195. A copy of the RTL
+with a probe on the egress (not kept) showed that the runs of the bench put only last beats in slot 195 at
+833.3 ps (twice, both in ``tables_full``), while at 909.09 ps ``tables_full`` and ``resets`` put middle
+beats there. The interface specification gives every data beat on ``xb_`` as the write's beat, unchanged,
+whatever the payload buffer holds, so a new phase parks writes on a held walk to fill the lowest 0, 62, 124,
+186 and 192 slots, holds ``xb_ready`` low until a 64-beat write is wholly in the payload, and then lets it
+leave. It ends ``+test=tables_full``, which is in the bench of design.json and so counts at a release, and runs
+alone as ``+test=payload_links`` in the extra bench, where its bad case runs. With the probe, every slot from 0 to 253 held a middle beat whose link the
+egress followed after a later beat was written, at both periods. The RTL passes both runs with seeds 1 to 200
+at both periods (400 of 400 each) and from the unknown start; the copy with 25 fails both at both periods,
+and ``payload_links`` with seeds 1 to 10 (the 64-beat write above 186 parked beats never leaves, or the next
+round's drain stalls). tests/cases/bench_payload_link_inverted.sed keeps that copy as the bad case of
+``payload_links``. ``make function GRADE=helmsley_p2p_g12`` on commit 5bf005f catches 25 in ``tables_full``,
+so 28 of 30 are caught over all modules and 16 of 20 in control logic at 833.3 ps, by the design's own bench
+alone as well, which is what counts at a release. At 909.09 ps ``make function`` with ``payload_links`` in the
+extra bench, before the phase joined ``tables_full``, also counted 28 of 30 and 16 of 20.
+
 For the other six, no port sequence within a bench run gives a difference that the interface specification
 rules out, as their rows give, so they stay listed. Survivors 24, 95 and 108 were read off the mutated netlist
 of this draw and applied by hand to copies of the RTL that are not kept. The copy of 24 (entry 39 alone) fails
@@ -503,9 +524,9 @@ copy of 95 on row 51 passes the 12 runs of design.json and the three runs of the
 93 and 109) fail the counters unit bench, and 24 and 108 fail the miss unit and egress unit benches. Unit
 benches run in ``make unit``, which ``make ci`` runs, and each of the three that catch a survivor also runs on
 a broken copy kept in tests/cases and must fail there with a given line. They do not count in sign-off's
-mutant check, which runs only the bench of design.json and its extra bench. The runs ``+test=invalidate``,
-``+test=high_row`` and ``+test=startup_command`` are that extra bench, because sign-off allows at most 12 runs
-in design.json.
+mutant check, which runs only the bench of design.json and its extra bench. Eight runs form that extra bench
+(signoff/common.toml), because sign-off allows at most 12 runs in design.json; at a release the mutant check
+counts the bench of design.json alone.
 
 .. list-table::
    :header-rows: 1
