@@ -257,6 +257,15 @@ sign-off command wrote them: the 1.1 GHz grade's rows from r27 and the 1.2 GHz g
      - 0
      - 0
      - 32,053 (sign-off's cell area plus the macros)
+   * - r29 release run of the 1.1 GHz grade with the payload-link bench, passed with ``--release`` (lock not run)
+     - 5bf005f
+     - GDS, whole sign-off
+     - +38.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 32,142 (sign-off's cell area plus the macros)
 
 Records
 -------
@@ -292,3 +301,4 @@ Records
    r25_release
    r27_g11_repair
    r28_g12_repair
+   r29_release
