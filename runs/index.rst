@@ -266,6 +266,15 @@ sign-off command wrote them: the 1.1 GHz grade's rows from r27 and the 1.2 GHz g
      - 0
      - 0
      - 32,142 (sign-off's cell area plus the macros)
+   * - r30 release run of the 1.2 GHz grade with the payload-link bench, passed with ``--release``
+     - 5bf005f
+     - GDS, whole sign-off
+     - +28.9 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 32,053 (sign-off's cell area plus the macros)
 
 Records
 -------

@@ -1,19 +1,18 @@
-r29: release run of the 1.1 GHz grade with the payload-link bench
-=================================================================
+r29 and r30: release runs of both grades with the payload-link bench
+====================================================================
 
 Commit 5bf005f is the RTL and layouts of r27 and r28 (commit ab7ed7c) with a bench that catches mutant 25
 at both periods: a last phase of ``+test=tables_full`` and the extra run ``+test=payload_links`` (design
-review, Surviving mutants). The 1.1 GHz grade was built from a clean clone of that commit into an empty build
-folder (``make gds``, 11 min 29 s, beside the 1.2 GHz grade's flow in a second clone) and signed off with
-``--release`` (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``), followed by the project's own
-checks in the same target.
+review, Surviving mutants). Each grade was built from a clean clone of that commit into an empty build
+folder (``make gds``, with ``GRADE=helmsley_p2p_g12`` for r30; both flows side by side, 11 min 29 s and 11
+min 24 s) and signed off with ``--release`` (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``), one
+sign-off at a time, each followed by the project's own checks in the same target.
 
 Layouts
 -------
 
-The release layout equals the one that r27 signed off, byte for byte (final DEF md5
-2d4a779ba3e958d87b1683e503df0133). The 1.2 GHz flow in the second clone gave r28's layout byte for byte
-(a739f92e195dce2bd661845050aab944).
+Both release layouts equal those that r27 and r28 signed off, byte for byte (final DEF md5
+2d4a779ba3e958d87b1683e503df0133 at 1.1 GHz and a739f92e195dce2bd661845050aab944 at 1.2 GHz).
 
 Verdicts
 --------
@@ -29,8 +28,8 @@ clocks, sdc, constrained and exceptions ended after 6,020 to 6,032 s)::
 
 The lock check did not run: the clone stood in a folder with no copy of the specification's lock beside
 it, and the sign-off command reports that case as not applicable, with nothing compared. ``signoff run --only lock`` in the same clone, with the lock then beside it, passed 2 of 2
-(build/signoff/helmsley_p2p_lock). The release verdict therefore stands without the lock check in the
-same run.
+(build/signoff/helmsley_p2p_lock); r30's clone had the lock beside it from the start. The 1.1 GHz release
+verdict therefore stands without the lock check in the same run.
 
 98 of the 101 figures equal r27's. The three that differ come from the bench: the longest run's cycles
 (20,168 to 20,916, the new phase of ``tables_full``), the RTL simulation time, and the mutants (90.0 to
@@ -44,31 +43,60 @@ buffers 2.77% (598.3 um2), 1,638 of 1,638 spares at master, site and orientation
 66.0%, the router and slack gate, and the hold guard (+4.34 ps at most, guard 6 ps); each with its bad case
 failing. The target took 119 min 40 s.
 
+r30, 1.2 GHz, sign-off 102 minutes, started when r29's sign-off had ended, beside r29's own checks; the
+constraint audit again bounded it (exceptions ended after 6,089 s). A first start was stopped within a
+minute, to place the lock beside the clone, and the run started again in an emptied sign-off folder::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 3192 s
+    PASS  exceptions   3 of 3 items passed, 6089 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS helmsley_p2p_g12: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+98 of the 101 figures equal r28's. The three that differ come from the bench: the longest run's cycles
+(20,226 to 21,644), the RTL simulation time, and the mutants (90.0 to 93.3%, 27 to 28 of 30, mutant 25 now
+caught in ``tables_full``; control logic 16 of 20 in both). The 17 recorded rows of runs/signoff.csv equal
+r30's figures.
+
+The own checks that followed passed: the four-state reset at 833.30 ps, 16 chains shifted, the clock trees
+(SS core 24.8 / 301.0 ps, cfg 12.7 / 298.0, pcie 14.0 / 215.5, scan 24.8 / 322.3), SLVT 7.2% and hold
+buffers 2.62% (563.6 um2), 1,638 of 1,638 spares at master, site and orientation at all 11 saved layouts,
+utilization of the L 65.9%, the router and slack gate, and the hold guard (+3.76 ps at most, guard 6 ps);
+each with its bad case failing. The target took 117 min 22 s.
+
 Figures
 -------
 
-Sign-off's figures of the release run (ps unless named):
+Sign-off's figures of the release runs (ps unless named):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - figure
      - 1.1 GHz (r29)
+     - 1.2 GHz (r30)
    * - setup, func SS, TT, FF
      - +38.4, +135.6, +188.9
+     - +28.9, +103.3, +142.8
    * - setup, shift SS, TT, FF
      - +215.7, +429.9, +546.3
+     - +166.6, +371.6, +488.3
    * - hold, func and shift, SS, TT, FF
      - +22.7, +17.9, +8.8
+     - +29.2, +17.9, +10.0
    * - IR drop, power at TT
      - 1.34%, 246.3 mW
+     - 1.42%, 259.5 mW
    * - placed cells, of them spares
      - 109,438, 1,638
+     - 109,347, 1,638
    * - coverage, lines and branches; mutants
+     - 99.5%, 98.7%; 28/30, 16/20
      - 99.5%, 98.7%; 28/30, 16/20
    * - longest bench run, core cycles
      - 20,916
+     - 21,644
 
 Bench hit-latency figure
 ------------------------
